@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each row below is a case that failed against the
+plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
+testbench run or flow run that covers it. DR-15 to DR-20 were found later in
+the plan and are fixed in the interface specification.
+
+Testbench runs are named by their ``test`` argument. DR-8 to DR-13 are covered
+by runs of the flow, of ``signoff`` or of our own scripts, and their figures go
+into the last column when the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Spill permission was checked in cycle 3 but debited only when the
+       decision returned. With 63 credits on channel k, eight back-to-back
+       63-cell enqueues to a spilling queue of slice k all see 63 credits and
+       spill 504 cells into 63 cells of write-queue space. Tokens overrun the
+       bucket depth the same way.
+     - serious
+     - Credits and tokens are debited by the length when permission is given
+       and refunded when the decision is not a spill. Tokens are signed.
+     - ``test=spill``
+   * - DR-2
+     - Queue 5 holds 100 cells in class 2 and is moved to class 5. A 10-cell
+       enqueue writes class 5 into the record, so the old cells are dequeued
+       from class 5, which ends 90 below zero, and class 2 keeps 100 cells for
+       good. With ``NUM_CLASSES`` = 4, class code 9 selects no counter.
+     - serious
+     - The record keeps the class that its cells are charged to, and every
+       enqueue and dequeue returns that class. Words with a class code of
+       ``NUM_CLASSES`` or more are not written.
+     - ``test=pools``, ``test=registers``
+   * - DR-3
+     - After a reset of the unit alone the records are zero, but the egress
+       still dequeues a 10-cell packet. The occupancy wraps to 65,526, above
+       any threshold, so the queue is never admitted on chip again, and the
+       pool count wraps.
+     - serious
+     - A dequeue applies only what is there, returns the applied length as its
+       delta and counts in ``DEQ_ERRORS``.
+     - ``test=reset``, ``test=pools``
+   * - DR-4
+     - ``now`` counted cycles in 16 bits and wrapped every 58 us. A head stamped
+       at 1,000 and unserved for 80,000 cycles reads an age of 14,464 and passes
+       an age limit of ``2**14``. The egress had no way to return head times in
+       the time base of the unit.
+     - serious
+     - ``now`` counts prescaled ticks, ages saturate at ``2**15`` when read, the
+       age sweep rewrites old head times, and ``dec_time`` gives out the time
+       base.
+     - ``test=age``
+   * - DR-5
+     - Four lanes send incast to queue 3 of slice 0, so bank 3 has an enqueue in
+       every cycle. A dequeue of queue 11 (same bank) is held in every cycle,
+       ``deq_ready`` falls and the cells of queue 11 are never released.
+     - serious
+     - A dequeue is held at most once, and in the next cycle the enqueue issue
+       of that slice is held instead.
+     - ``test=hammer``
+   * - DR-6
+     - Enqueues of 10 and 20 cells to one queue two cycles apart. The second
+       reads the old record after the result of the first has left the
+       registers and writes 20 instead of 30. Three cycles apart, the read and
+       the write of one address fall on the same edge.
+     - serious
+     - Forwarding from the three previous operations on both lanes, newest
+       first. The SRAM model returns X for a same-edge read and write of one
+       address.
+     - ``test=hammer``
+   * - DR-7
+     - A configuration write 10 cycles after reset is acknowledged, and
+       initialization then clears its row in cycle 127.
+     - serious
+     - ``reg_ack`` of a ``CFG_COMMAND`` access waits until initialization ends.
+     - ``test=registers``, ``test=reset``
+   * - DR-8
+     - A unit gate near the root (about 50 ps) enabled by ``deq_valid`` sees
+       the enable about 110 ps after its setup time at SS.
+     - serious
+     - Every gate takes its enable from a register, and the lane capture
+       registers sit on an ungated branch.
+     - Run: clock-gating setup checks in ``func`` at SS in the first placed
+       timing
+   * - DR-9
+     - Slice sinks at 220 ± 7.5 ps plus 250 ± 40 ps and top sinks at
+       470 ± 40 ps already span 95 ps, and a largest insertion of 540 ps gives
+       110 ps of skew against the lowest sink.
+     - serious
+     - One centre for both levels, every sink within 420 to 495 ps, slice
+       ``clk`` pins within 10 ps, skew taken over every flop and macro clock pin
+       of the flat design without derates.
+     - Run: insertion-delay and skew script over both levels, at each corner
+   * - DR-10
+     - Scaled from 1.3% at 1.6 W/mm² with feeds 50 um apart, the top at
+       4.2 W/mm² drops about 3.4% against a 2.0% share, while a slice drops
+       about 0.65% against 1.0%.
+     - serious
+     - Shares of 0.7% for the slice and 2.3% for the top, and feed points at
+       most 40 um apart on each rail.
+     - Run: the ir check of ``signoff`` at each level, with the feed map
+   * - DR-11
+     - A slice has 640 flop-driven macro inputs with 50 ps hold at every
+       corner. At FF each needs 18 to 70 ps of delay, about four BUFx2, which
+       is 8 to 10% of the slice cell area before any other hold fix.
+     - serious
+     - Macro clock pins 20 to 30 ps ahead of the slice flops, and the platform
+       hold cells allowed for repair.
+     - Run: hold-buffer area script, per level
+   * - DR-12
+     - A 108 x 83 um slice is 1.301:1, and the macro row left 1.1 um for halos
+       and the core margin.
+     - minor
+     - Slice about 110 x 85 um (1.29:1) with 8 to 10 um pin channels, top about
+       277 x 186 um.
+     - Run: outline of the placed slice
+   * - DR-13
+     - The ``dec_*`` registers load at the end of cycle 10, so a decision is on
+       the pins in cycle 11 and one stage is in reserve, not two.
+     - minor
+     - No design change. The latency is stated as 11 cycles against 12.
+     - Run: ``test=latency``
+   * - DR-14
+     - ``fakeram7_128x64`` has no write mask, so one 8-bit configuration entry
+       cannot be written alone.
+     - minor
+     - The register port reads and writes whole 64-bit words through
+       ``CFG_DATA_LO``, ``CFG_DATA_HI`` and ``CFG_COMMAND``.
+     - ``test=registers``
+   * - DR-15
+     - A reset of the unit alone sets the HBM credit count to zero, and an
+       empty HBM write queue never sends a pulse again, so spilling stops for
+       good.
+     - serious
+     - ``spill_credit_ready`` restart handshake.
+     - ``test=spill``
+   * - DR-16
+     - After a class change, the top forms the threshold from the free space
+       of the new class while the slice keeps charging the old one, so the old
+       class can exceed its limit by far more than the 2,520-cell reserve.
+     - serious
+     - On-chip admission is refused while the class of the record differs from
+       the configured one, and the record adopts the configured class once its
+       on-chip occupancy is zero.
+     - ``test=order``, ``test=pools``
+   * - DR-17
+     - Two dequeues of one queue on different lanes take effect in the wrong
+       order and leave the older head time, so the next packet is wrongly
+       spilled.
+     - serious
+     - Dequeues of one queue take effect in acceptance order across lanes,
+       lower lane first within a cycle.
+     - ``test=order``
+   * - DR-18
+     - A dequeue of the last known packet, sent before the scheduler learns of
+       a packet just admitted, has no defined next-head timestamp and can set a
+       stale head time.
+     - serious
+     - The scheduler sends the current ``dec_time`` when it knows of no next
+       packet, and ``dec_time`` runs in every cycle.
+     - ``test=order``
+   * - DR-19
+     - Timestamps of packets behind the head are kept outside the unit and wrap
+       after ``2**16`` ticks, which the sweep cannot reach.
+     - serious
+     - ``dec_time`` is 32 bits wide, and the egress clamps older head times to
+       ``now - 2**15``.
+     - ``test=age``
+   * - DR-20
+     - Steady traffic to one slice leaves no cycle without an enqueue, so the
+       age sweep never runs and stored ages wrap.
+     - serious
+     - The top reserves a sweep slot every 16 ticks, in which no enqueue or
+       dequeue issues.
+     - ``test=age``

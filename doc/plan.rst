@@ -1,0 +1,679 @@
+Niesen-BAC plan
+===============
+
+Niesen-BAC is the hybrid buffer admission unit of one packet-processing core.
+For every packet that the ingress pipes offer, it decides whether the packet is
+stored on chip, spilled to HBM or dropped, and it keeps the per-queue occupancy
+that these decisions rest on. We build it as one top level, ``bac_top``, around
+four instances of one hardened partition, ``bac_slice``. Each slice owns 1,024
+of the 4,096 queues (slice = ``queue[11:10]``). The unit runs on one clock,
+``clk``, at 889 ps, and nothing in it is asynchronous.
+
+What is seen at the ports, buses and registers is specified in *Niesen-BAC
+interface*. This plan adds the structure behind the ports, the floorplan, the
+clocking and power, and the derivation of the main sizes and margins.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells (as placed)
+     - Memories
+   * - ``bac_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 22,000 each
+     - 8 x ``fakeregfile_128x64`` (1R1W, 8.36 x 33.6 um)
+   * - ``bac_top``
+     - 1
+     - 16,000 of its own
+     - 4 x ``fakeram7_128x64`` (single port, 16.72 x 21.6 um)
+
+The unit has about 104,000 placed cells and 36 SRAMs. Both memories are ASAP7
+platform abstracts with one typical timing view (218 ps clock to output, 50 ps
+setup and hold). Every timing and power figure that rests on them is therefore
+an estimate, and timing takes a 10% derate on these typical-only views. We
+model both macros ourselves, and the RTL reaches them only through the wrappers
+``bac_sram_1r1w`` and ``bac_sram_sp``. The write mask of the 1R1W macro is tied
+to all ones because every write is a whole record.
+
+The sizing parameter is ``NUM_CLASSES`` (4 to 12, planned 8). It sets the
+per-class pool counters, free-space and age-limit selects and statistics
+counters, and the slice does not depend on it. The first synthesis sets its
+value to the one that brings the top's own logic nearest 16,000 cells.
+
+Units
+-----
+
+Top (``bac_top``):
+
+* Ingress lanes (4). A two-entry skid buffer per lane, so that ``enq_ready``
+  comes from a flop.
+* Enqueue steering. The owner slice comes from ``queue[11:10]``. A round-robin
+  arbiter per slice issues one enqueue per slice per cycle, and a lane issues
+  in order.
+* Queue configuration. Bank k of the four single-port SRAMs holds the entries of
+  slice k, eight 8-bit entries per 64-bit word at row ``queue[9:3]``. The macro
+  has no write mask, so the register port moves whole words through
+  ``CFG_DATA_LO`` and ``CFG_DATA_HI``. A register access takes the bank for one
+  cycle and displaces the enqueue issue to that slice. A word with a class code
+  of ``NUM_CLASSES`` or more is not written.
+* Threshold (one per slice). Selects the free space and age exponent of the
+  configured class, forms the threshold and attaches the spill permission.
+* Dequeue steering. Like enqueue steering, with two additions. A dequeue that
+  would read the same bank as the enqueue issued to its slice in that cycle, for
+  a different queue, is held once, and in the next cycle the slice's enqueue
+  issue is held instead. Dequeues of one queue take effect in acceptance order
+  across lanes, lower lane first within a cycle, so a lane holds its head
+  dequeue while an older one of the same queue waits in another lane.
+* Sweep slots. In the first cycle of every tick whose number is a multiple of
+  16, no enqueue or dequeue issues and ``req_sweep`` is sent to every slice.
+* Return. Takes the four return buses and sends each decision to its lane
+  (``dec_*``), spill marks to the HBM side (``spill_*``) and pool deltas to the
+  pool counters. ``rsp_deq_short`` counts into ``DEQ_ERRORS``.
+* Pool counters. On-chip cells in use, shared and per class, each updated from
+  up to eight deltas a cycle, with the free space registered for the threshold
+  units.
+* HBM buckets (4). Bucket k serves the spills of slice k with a signed token
+  count and a credit count, and ``spill_credit_ready`` tells the HBM side when
+  the credits are counted.
+* Timestamp. A 32-bit ``now`` counting ticks of ``2**TICK_SHIFT`` cycles. Its
+  low 16 bits go to the slices on ``req_now`` and all 32 bits leave on
+  ``dec_time``.
+* Registers. The 32-bit request/acknowledge port and the register map of the
+  interface specification.
+* Clock gates. One per slice near the clock root and unit gates inside the top,
+  all through ``bac_clock_gate`` (ASAP7 ICG, test enable on SE). The enable of
+  every gate comes from a register, and the lane capture registers sit on an
+  ungated branch.
+
+Slice (``bac_slice``):
+
+* Request input registers at the ports.
+* Bank access. Bank = ``queue[2:0]``, row = ``queue[9:3]``. The enqueue and the
+  dequeue read their banks in the same cycle, and a same-queue enqueue and
+  dequeue merge into one read and one write.
+* ECC check and correction, SEC-DED (64,57), one decoder per lane.
+* Update. Forwarding, the merge, the admission decision and the new record. The
+  read address is taken at the end of cycle 5 and the write at the end of cycle
+  8, so an operation in cycle 7 must see the updates of the three operations
+  before it on both lanes (distances 1, 2 and 3, newest first). Distance 3 is a
+  read and a write of one address on the same edge, which the 1R1W macro leaves
+  undefined. The model returns X there and forwarding covers it.
+* ECC encode and write-back, one encoder per lane.
+* Initialization. After reset a zero record is written to all 1,024 entries,
+  eight banks at once, in 128 cycles. ``rsp_ready`` rises when it is done.
+* Age sweep. In a sweep slot the slice reads the next record in turn and, where
+  the queue is not empty and its head age has reached ``2**15`` ticks, rewrites
+  the head time as ``now - 2**15``.
+* Return registers driving ``rsp_*``.
+
+Pipeline and decision latency
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Top
+     - Slice
+   * - 0
+     - request accepted into the lane register
+     -
+   * - 1
+     - steering, configuration SRAM address
+     -
+   * - 2
+     - configuration read, class select
+     -
+   * - 3
+     - threshold, spill permission, request register
+     -
+   * - 4
+     -
+     - request bus into the input registers
+   * - 5
+     -
+     - bank address into the SRAMs
+   * - 6
+     -
+     - SRAM read, ECC check and correction
+   * - 7
+     -
+     - forward, merge, add, decide
+   * - 8
+     -
+     - return registers, ECC encode, SRAM write
+   * - 9
+     - return bus into the top registers
+     -
+   * - 10
+     - decision routed to its lane, ``dec_*`` registers
+     -
+
+The ``dec_*`` registers load at the end of cycle 10, so a request accepted at
+edge *t* has its decision on the pins in cycle *t* + 11, against the limit of
+12. One stage is in reserve for timing. Dequeues pass top stages 1 to 3
+as plain registers, so each slice receives its enqueue and dequeue of one
+cycle together.
+
+Throughput
+----------
+
+With four saturated lanes and queues spread uniformly, the head request of a
+lane often waits behind that of another lane for the same slice. This is the
+head-of-line blocking of a 4 x 4 input-queued switch, which leaves about 0.65
+issues per lane, or 2.6 per cycle. A cycle model of the arbiters gives these
+rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Enqueues per cycle
+     - Dequeues per cycle
+   * - Round-robin, no bank holds
+     - 2.62
+     - 2.62
+   * - With bank holds
+     - 2.60
+     - 2.40
+   * - With bank holds and a sweep slot every 16 cycles
+     - 2.44
+     - 2.25
+   * - Required
+     - 1.5
+     - 1.5
+
+A sweep slot takes one cycle in 16 ticks, which is one cycle in 16 at the
+shortest tick (``TICK_SHIFT`` = 0) and one in 256 at the reset value. Ordering
+dequeues of one queue across lanes costs nothing measurable with 4,096 queues.
+
+Clocks, modes and reset
+-----------------------
+
+* Modes ``func`` (``clk`` at 889 ps, ``scan_enable`` = 0) and ``shift``
+  (``clk`` at 10 ns, ``scan_enable`` = 1). The SDC clock is ``clk`` in both.
+* ``rst_n`` is registered in the top, and each slice gets its own registered
+  copy. The slice clock gates are held open during reset and initialization.
+  The top raises ``enq_ready`` and ``deq_ready`` when every slice has asserted
+  ``rsp_ready`` and the configuration banks are cleared.
+* Scan is mux-D with ASAP7 SDFH cells. Top chains 0 to 3 hold the top flops,
+  and chain 4+k runs through the two chains of slice k. Clock gates take
+  ``scan_enable`` on SE.
+
+The port-visible behaviour of reset, its 16-cycle minimum and the
+initialization time are specified in *Niesen-BAC interface*, section Reset and
+initialization.
+
+Clock distribution
+------------------
+
+The root stands in the strip beside the ``clk`` pin, at the spine. The
+four slice gates stand within about 15 um of it. The near slices (``u_slice0``,
+``u_slice2``) get delay on their gated clocks so that all four slice ``clk``
+pins see one arrival. We build that delay from the same buffer types as the far
+route and give it a similar share of wire, so the four arrivals track each
+other across corners. The 16 macro clock pins of a slice (``rclk`` and ``wclk``
+of eight macros) sit early on its register tree, which gives the flop-driven
+macro inputs hold margin and the read path time. Unit gates stand early in the
+top tree, so an idle top toggles only the root, the gates, the lane registers,
+the timestamp and the buckets.
+
+Latency table
+~~~~~~~~~~~~~
+
+Both levels aim at one centre of 460 ps. Skew is the spread of clock arrival
+over every flop and macro clock pin of the flat design, at each corner, without
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, SS
+     - Target
+   * - ``clk`` port to each slice ``clk`` pin
+     - 210 ps, all four within 10 ps of each other
+   * - Slice ``clk`` pin to its flops
+     - 250 ps, within 30 ps either way
+   * - Slice ``clk`` pin to its macro clock pins
+     - 220 to 230 ps, 20 to 30 ps ahead of its flops
+   * - ``clk`` port to top flops and configuration SRAM pins
+     - 460 ps, within 30 ps either way
+   * - All sinks of both levels
+     - 420 to 495 ps
+   * - Largest insertion
+     - 495 ps (limit 595)
+   * - Skew over both levels
+     - 75 ps (limit 100)
+
+The table meets the limits because every sink falls inside one window. Slice
+flops arrive at 205 to 215 ps plus 220 to 280 ps, which is 425 to 495 ps. Slice
+macro pins arrive at 425 to 445 ps and top sinks at 430 to 490 ps. No two sinks
+differ by more than 495 - 420 = 75 ps, which leaves 25 ps against the skew
+limit, and the latest sink leaves 100 ps against the insertion limit. The
+window is asymmetric around the centre to make room for the early macro pins.
+
+The slice is hardened once, so its own segment is the same in every placement,
+mirrored ones included. Only the top segment differs between the four
+instances, and the top balances it at the slice ``clk`` pins.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The port budgets of the slice hold for all four placements, the mirrored ones
+included. They are kept as a table in the slice's sign-off configuration.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is about 110 x 85 um (1.29:1), with a 1 um core margin, which
+gives a core of 108 x 83 um.
+
+* The eight 1R1W macros stand in a row along the north edge, away from the
+  pins. Their signal pins are on M4 along one vertical edge, so only R0, MX, MY
+  and R180 are used. They form mirrored pairs (MY, R0) whose pin edges face a
+  shared channel.
+* Each channel carries the nets of two macros south to the logic, 2 x (64 + 64
+  + 7 + 7 + 2) = 288 signal nets, with the write-mask ties kept inside the
+  channel. A 9 um channel gives 250 M3 and 187 M5 tracks, so 8 to 10 um is
+  enough after the M5 straps.
+* The row needs 8 x 8.36 = 66.9 um of macros and four channels. With 9 um
+  channels the four pairs take 102.9 um of the 108 um core, and the 5.1 um left
+  goes between the pairs, where only pinless edges meet. Channels of 10 um
+  would still fit, with 0.37 um between the pairs.
+* The logic stands below the macros and in the channels. The signal pins are in
+  the lower half of the west edge, ``clk`` among them.
+
+The area follows from the planned cell count. We take 0.11 um² per placed cell,
+which assumes about a tenth of the cells are scan flops (0.36 um² each) and the
+rest small gates, buffers and taps of about 0.08 um². Utilization is standard
+cells, taps and buffers plus macros over the core area, on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 22,000 cells x 0.11 um²
+     - 2,420 um²
+   * - 8 macros x 8.36 x 33.6 um
+     - 2,247 um²
+   * - Total
+     - 4,667 um²
+   * - Core, 108 x 83 um
+     - 8,964 um²
+   * - Utilization
+     - 52%
+
+At 0.10 um² per cell the utilization would be 50%, and at 0.15 um² it would be
+62%. These are first estimates, and the first synthesis sets the figures.
+
+Top
+~~~
+
+The top is about 277 x 186 um (1.49:1). Across, it holds the strip (45 um,
+west core margin included), two slices (2 x 110 um) and the vertical channel
+``vc`` (12 um). Top to bottom, it holds two slices (2 x 85 um), the spine
+(12 um) and a 2 um margin at the north and south edges. The east column of
+slices stands against the east edge of the core.
+
+::
+
+    +--------+----------------+----+----------------+
+    | top    | u_slice0 (R0)  |    | u_slice1 (R0)  |
+    | strip  |                | vc |                |
+    | logic, |pins            |    |pins            |
+    | config |----------------+    +----------------+  <- spine, 12 um
+    | SRAMs, |pins            |    |pins            |  HBM pins east
+    | clock  | u_slice2 (MX)  |    | u_slice3 (MX)  |
+    | root   |                |    |                |
+    +--------+----------------+----+----------------+
+      register and scan pins south
+
+* The slices form a 2 x 2 array, with ``vc`` and the spine both 12 um wide.
+* In R0 a slice's pin group sits in the lower half of its west edge. The south
+  row is mirrored (MX), so every pin group sits next to the spine.
+* ``u_slice0`` and ``u_slice2`` face the strip. ``u_slice1`` and ``u_slice3``
+  face ``vc``, and their buses run along it to the spine and west along the
+  spine.
+* The four configuration SRAMs stand in R0 along the strip's east side, pins
+  facing the logic. Banks 0 and 1 are at the north end and banks 2 and 3 at the
+  south end, so the east side of the strip stays free next to the spine, where
+  the pin groups of the near slices are.
+* The strip holds the 16,000 top cells (1,760 um² at 0.11 um²) and the four
+  SRAMs (1,445 um²) on 45 x 182 um, about 39% before buffering. The rest is
+  room for the lane registers near their pins, the pool adders, the clock root
+  and gates and the repeaters of the slice buses.
+
+Pins
+~~~~
+
+The ports of ``bac_top``, counted from *Niesen-BAC interface*, section Ports of
+``bac_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+   * - Clock, reset
+     - west
+     - 2
+   * - Enqueue
+     - west
+     - 80
+   * - Decision
+     - west
+     - 156
+   * - Dequeue
+     - west
+     - 148
+   * - HBM, with ``spill_credit_ready``
+     - east
+     - 81
+   * - Register
+     - south
+     - 79
+   * - Scan
+     - south
+     - 17
+   * - Total
+     -
+     - 563
+
+The slice has 91 request bits (``req_enq_*`` 40, ``req_deq_*`` 34,
+``req_now`` 16, ``req_sweep`` 1), 57 return bits (``rsp_enq_*`` 41,
+``rsp_deq_*`` 13, ``rsp_ecc_*`` 2, ``rsp_ready`` 1) and 9 other pins, 157 in
+all, every one on its west edge.
+
+Tracks come from the pitches of the ASAP7 technology LEF (M2 and M3 at 36 nm,
+M4 and M5 at 48 nm, M6 and M7 at 64 nm).
+Pins on a vertical edge use M4, or M4 and M6 where the span is short, and pins
+on a horizontal edge use M5. The ``clk`` pin sits on the west edge at the
+spine, beside the clock root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Tracks
+     - Use
+   * - Top west, whole edge
+     - 386
+     - 186 um
+     - 3,875 (M4)
+     - 10%
+   * - Top east, at the spine
+     - 81
+     - 12 um
+     - 437 (M4 and M6)
+     - 19%
+   * - Top south, under the strip
+     - 96
+     - 45 um
+     - 937 (M5)
+     - 10%
+   * - Slice west, lower half
+     - 157
+     - 42.5 um
+     - 885 (M4)
+     - 18%
+
+Channels
+~~~~~~~~
+
+West of ``vc``, the spine carries the buses of ``u_slice1`` and ``u_slice3``
+(2 x 157 nets) and the 81 HBM nets, 395 in all. Across its 12 um, M2, M4 and M6
+give 333 + 250 + 187 = 770 horizontal tracks, and about 600 remain after the M2
+rails and the M6 straps, so the spine is about two thirds full. East of ``vc``
+it carries only the HBM nets. The far slices' pin groups sit next to the spine,
+so their run along ``vc`` is at most the 42.5 um of the pin group, on 770
+vertical tracks (M3, M5 and M7).
+
+Power
+-----
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Signals
+   * - ``bac_slice``
+     - M1 and M2 rails, M5 and M6 straps, M5 straps over the macros' M4 supply
+       pins, supply pins on M6
+     - M1 to M6
+   * - ``bac_top``
+     - The same lower grid in the strip and channels, M7 straps that land on
+       the slices' M6 pins, and an M8 and M9 mesh fed at the feed map
+     - M1 to M7
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Macros count 3 mW per 1R1W and 2 mW per single-port SRAM. For the standard
+cells we assume 1 uW per placed cell at full load until the workload run gives
+a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Macros
+     - Cells
+     - Total
+     - Area
+     - Density
+   * - One slice
+     - 24 mW
+     - 22 mW
+     - 46 mW
+     - 0.0094 mm²
+     - 4.9 W/mm²
+   * - Top logic
+     - 8 mW
+     - 16 mW
+     - 24 mW
+     - 0.0084 mm² (strip)
+     - 2.9 W/mm²
+   * - Unit
+     - 104 mW
+     - 104 mW
+     - about 210 mW
+     - about 0.05 mm²
+     - about 4.2 W/mm²
+
+IR split
+~~~~~~~~
+
+The static drop limit of 3% per rail is shared between the levels, because a
+slice cell sees the drop of the top grid to the slice M6 pins plus the drop of
+the slice grid below them. We share it by current density. The slice current
+enters over M6 pins that cover its whole area and travels a short way, so the
+slice drop stays small even at 4.9 W/mm². The top mesh carries the current of
+the whole unit from the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Estimate
+   * - ``bac_top``
+     - 2.3%
+     - 2.2% with feeds 40 um apart
+   * - ``bac_slice``
+     - 0.7%
+     - 0.65%
+   * - Sum
+     - 3.0%
+     - 2.85%
+
+The estimates are scaled from a drop of 1.3% at 1.6 W/mm² with feed points
+50 um apart on this platform. The drop of a mesh fed at points grows with the
+current density and with the square of the feed spacing. At 4.2 W/mm² the top
+would drop about 3.4% with feeds 50 um apart and about 2.2% with feeds 40 um
+apart.
+
+Feed map
+~~~~~~~~
+
+The top is fed on M9 at points at most 40 um apart on each rail. Every point
+stands under a bump or pad, and a bump that covers several points feeds them
+all rather than one point a bump. The points form a grid of 7 columns by 5 rows
+for each rail, 35 per rail, and each point lands on the nearest M9 strap of its
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Positions (um)
+     - Spacing
+   * - x
+     - 19.8, 59.4, 99.0, 138.6, 178.2, 217.8, 257.4
+     - 39.6 um
+   * - y
+     - 18.6, 55.8, 93.0, 130.2, 167.4
+     - 37.2 um
+
+The slice needs no feed map, because it is fed over its M6 supply pins.
+
+Threshold arithmetic
+--------------------
+
+The rule is specified in *Niesen-BAC interface*, section Threshold. With ``F``
+the free space (at most ``2**20 - 1`` cells) and ``E`` the threshold exponent,
+the threshold unit computes::
+
+    T = min(4095, F >> (E + 1))
+
+so ``16 * T`` is ``F * 2**(3 - E)`` truncated toward zero to a multiple of 16.
+The scale runs from 8 (``E`` = 0) through 1 (``E`` = 3) to 1/4096 (``E`` = 15)
+of the free space, and the datapath is a 20-bit shifter and a 12-bit saturation
+in cycle 3.
+
+The shift replaces the ``E + 1`` low bits of ``F`` by zeros. Replacing the
+*p* low-order bits of a word by zeros costs between 0 and ``2**p - 1`` units of
+the word, always toward a smaller value (M. L. Chang and S. Hauck, *Variable
+Precision Analysis for FPGA Synthesis*, section II.B, Models and Methodology).
+Scaled by ``2**(3 - E)``, the error is at most ``16 - 2**(3 - E)`` cells, which
+is below 16. Occupancies and lengths are whole cells, so the largest occupancy
+admitted is at most 15 cells below the exact threshold and never above it. The
+error only makes the unit admit less.
+
+The saturation at 4095 caps the admitted occupancy at 65,520 cells, which keeps
+the 16-bit on-chip occupancy from wrapping.
+
+Pool reserve
+------------
+
+A decision is made in slice cycle 7. Its delta enters the top in cycle 9,
+reaches the pool counters in cycle 10 and the registered free space in cycle
+11, and a threshold reads that in its own cycle 3. An enqueue therefore does not
+see the decisions of the enqueues issued to any slice in about the eight cycles
+before it, and we allow ten to cover a second adder stage. Each slice issues one
+enqueue a cycle, of up to 63 cells, so up to 4 x 10 x 63 = 2,520 cells can be
+admitted beyond the free space. The bound holds for the shared pool and
+for each class, because a class never holds cells that its own limit did not
+admit. Software keeps 2,520 cells in reserve below the real buffer size when it
+sets ``SHARED_LIMIT`` and ``CLASS_LIMIT``. Dequeue deltas that arrive late only
+make the free space look smaller, so they need no reserve.
+
+HBM buckets
+-----------
+
+The bucket rules are specified in *Niesen-BAC interface*, section HBM buckets.
+Its units and widths work out as follows.
+
+* ``TOKENS`` counts 1/256 cell, which is one byte. ``RATE`` is therefore bytes
+  per cycle. One unit is 1.125 GB/s at 889 ps, and a channel with 32 GB/s of
+  write bandwidth gets ``RATE`` = 28 (31.5 GB/s).
+* Permission needs ``TOKENS`` > 0, and a slice issues one enqueue a cycle, so
+  ``TOKENS`` falls at most to 1 - 256 x 63 = -16,127 before refills and refunds
+  raise it.
+* The cap ``256 * DEPTH`` must fit the 24-bit signed count, whose largest value
+  is 8,388,607. That holds for ``BUCKET_DEPTH`` up to 32,767 cells, which
+  software must not exceed.
+* Permission needs ``CREDITS`` of at least the length, so the count never goes
+  below zero and spilled cells never exceed the credits returned. A permission
+  given in cycle 3 is refunded about seven cycles later if the packet is not
+  spilled, so requests in flight hold at most about 8 x 63 = 504 cells of the
+  credits of a channel.
+* ``CREDITS`` saturates at 65,535 cells, so a channel's HBM write queue larger
+  than that would lose pulses, which only makes spilling more cautious.
+* One pulse a cycle is one cell per cycle, 288 GB/s, so the credit return never
+  limits a channel.
+
+Changes made by the interface specification
+-------------------------------------------
+
+*Niesen-BAC interface* was written after the first version of this plan and
+changes it in these points. The cases that called for them are in *Design
+review*.
+
+* ``dec_time`` and ``now`` are 32 bits wide. The timestamps of packets behind
+  the head are kept outside the unit and would wrap after ``2**16`` ticks, which
+  the sweep cannot reach. With 32 bits the egress can clamp an old head time to
+  ``now - 2**15`` before it returns it.
+* ``spill_credit_ready`` was added for the credit restart after a reset of the
+  unit alone. Without it the credit count restarts at zero while an empty HBM
+  write queue never sends another pulse, so spilling would stop for good.
+* The top reserves a sweep slot in every 16 ticks and marks it with
+  ``req_sweep``, which makes the request bus 91 bits. The first plan swept only
+  in cycles without an enqueue, which steady traffic to one slice never leaves.
+* ``rsp_ready`` and ``rsp_deq_short`` were added to the return bus, which makes
+  it 57 bits. ``rsp_ready`` spares the top a model of the slice's initialization
+  time, and ``rsp_deq_short`` feeds ``DEQ_ERRORS``.
+* Dequeues of one queue take effect in acceptance order across lanes. Out of
+  order, a dequeue could leave the older head time behind and wrongly spill the
+  next packet. When the scheduler knows of no next packet it sends the current
+  ``dec_time``, so a dequeue of the last known packet never sets a stale head
+  time.
+* On-chip admission is refused while the record's class differs from the
+  configured one, and the record adopts the configured class once its on-chip
+  occupancy is zero. Before this, the threshold was formed from the new class's
+  free space while the slice still charged the old class, which could exceed its
+  limit by far more than the 2,520-cell reserve.
+
+Sign-off names
+--------------
+
+* Levels ``bac_slice`` and ``bac_top``, configured in
+  ``signoff/bac_slice.toml`` and ``signoff/bac_top.toml``, each including its
+  locked limits file.
+* Modes ``func`` and ``shift``, clock ``clk``, port prefixes as in the
+  interface specification.
+* The workload run of the top testbench prints ``FIGURE decisions_per_cycle``
+  and ``FIGURE dequeues_per_cycle``.
+* Our own scripts cover the scan shift through every chain, the four-state
+  reset simulation, flat timing over both levels, insertion delay and skew,
+  hold-buffer area, SLVT share, idle against full-load power, utilization, and
+  the floorplan and scan conformance check in CI.
+
+Risks
+-----
+
+* The clock. Four slices at different distances share one latency window, and
+  the top flops must land within the window of the slices at every corner.
+* Hold on the request and return buses and at the 640 flop-driven macro inputs
+  of each slice (50 ps hold at every corner), within 10% of cell area for hold
+  buffers. The early macro clock and the platform's hold cells (HB*, which its
+  don't-use list bars by default) are the planned means.
+* The SRAM read and ECC correction in cycle 6 (about 740 of 750 ps available
+  with RVT cells), and the forwarded select and 16-bit add in cycle 7.
+* IR drop at over 4 W/mm².
+* Spine congestion at about two thirds of its tracks.
