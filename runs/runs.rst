@@ -1,0 +1,79 @@
+Runs
+====
+
+Placed runs of ``bac_slice`` are timed at SS with the functional SDC, ideal
+clocks, scan flops, 5% OCV (10% on the record banks) and 27 ps setup
+uncertainty. Hold is read at FF with ideal clocks, before any hold repair. No
+run has reached routing yet, so no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`slice_01_first_outline`
+     - ``bac_slice``
+     - placement repair
+     - +79.8
+     - 0
+     - -0.3
+     - not kept
+     - not run
+     - 3522 (38.7%)
+   * - :doc:`slice_02_narrow_outline`
+     - ``bac_slice``
+     - placement repair
+     - +113.8
+     - 0
+     - -0.4
+     - not kept
+     - not run
+     - 3497 (46.7%)
+   * - :doc:`slice_03_no_slvt_mapping`
+     - ``bac_slice``
+     - placement repair, floorplan check failed
+     - +42.9
+     - 0
+     - -0.4
+     - not kept
+     - not run
+     - 3516 (46.9%)
+   * - :doc:`slice_04_scan_enable_at_speed`
+     - ``bac_slice``
+     - placement repair
+     - +40.6 (-98.3 at global placement)
+     - 0 (-3433 at global placement)
+     - -0.4
+     - not kept
+     - not run
+     - 3518 (46.9%)
+   * - :doc:`slice_05_scan_enable_exception`
+     - ``bac_slice``
+     - placement repair
+     - +42.4
+     - 0
+     - -0.3
+     - 0.098 placement, congestion 1.32
+     - not run
+     - 3520 (47.0%)
+   * - :doc:`slice_06_density`
+     - ``bac_slice``
+     - placement repair, global route probe
+     - +48.5
+     - 0
+     - -0.3
+     - 0.100 placement, congestion 1.29, global route 0
+     - not run
+     - 3528 (47.1%)
+
+Area is standard cells, taps and macros, with the utilization of the core in
+parentheses. The RTL changed between runs 01 and 04 while it was being
+written, from 6,526 to about 8,400 synthesized cells, so those runs compare
+floorplans and settings, not the logic.
