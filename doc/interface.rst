@@ -315,8 +315,9 @@ exponent (0 to 15), the threshold in 16-cell units is::
 
     T = min(4095, F >> (E + 1))
 
-so that ``16 * T`` is ``F * 2**(3-E)`` truncated toward zero to a multiple of 16,
-at most 15 cells below the exact value, and never above it.
+so that ``16 * T`` is ``F * 2**(3-E)`` truncated toward zero to a multiple of 16.
+It is less than 16 cells below the exact value (at most 15 whole cells of
+occupancy) and never above it.
 
 The pool counters follow decisions with a delay. The free space that an
 enqueue uses includes every delta of a decision that left on ``dec_*`` at least
@@ -335,11 +336,15 @@ and ``CREDITS >= L``. When it is set, both are debited by the length at once
 (``TOKENS`` by ``256 * L``), and they are refunded when the decision is anything
 but a spill. In each cycle::
 
-    TOKENS  = min(TOKENS + RATE + 256 * refund - 256 * debit, 256 * DEPTH)
+    TOKENS  = min(TOKENS + RATE + 256 * refund - 256 * debit, 256 * DEPTH, 2**23 - 1)
     CREDITS = min(CREDITS + pulse + refund - debit, 65535)
 
 where ``pulse`` is 1 when ``hbm_credit[k]`` is high and ``spill_credit_ready`` is
-high. Requests in flight can therefore never overdraw the HBM write queue.
+high. Requests in flight can therefore never overdraw the HBM write queue. The
+debit takes effect at once, so the next request to the slice sees it. A refund
+reaches the counts one cycle after the decision's return is captured, and a
+credit pulse two cycles after it is sampled at the pin. The HBM write queue of a
+channel must not exceed 65,535 cells.
 
 ``spill_credit_ready`` is low during reset and initialization and high after.
 The HBM side drops its own credit state while it is low, and when it rises
@@ -378,7 +383,7 @@ exponent in bits 7:4. After initialization every entry is 0 (class 0, exponent 0
 Software reads and writes whole words through ``CFG_INDEX``, ``CFG_DATA_LO``,
 ``CFG_DATA_HI`` and ``CFG_COMMAND``. A write whose word holds any class code of
 ``NUM_CLASSES`` or more is not performed, and ``CFG_COMMAND`` reads back with
-bit 8 set until the next command.
+bit 8 set until the next read command or accepted write.
 
 Register port
 -------------
@@ -461,7 +466,7 @@ access. Unmapped addresses read 0 and ignore writes. Registers of a class of
      - 0
      - Write 1: read the row into the data registers. Write 2: write the data
        registers to the row. Other values do nothing. Reads [8] last write
-       rejected
+       rejected, other bits 0
    * - 0x030
      - ``SHARED_LIMIT``
      - RW
@@ -519,7 +524,14 @@ access. Unmapped addresses read 0 and ignore writes. Registers of a class of
      - [15:0] ``CREDITS``
 
 Drops and spills are counted under the record's class after the decision.
-Counters that count more than one event in a cycle add them all.
+Counters that count more than one event in a cycle add them all. A record's class
+can be out of range only after an uncorrectable ECC error. Its cells then count
+in ``SHARED_USED`` and in no class, and its drops and spills are not counted.
+
+Slice k takes bits k (single) and 4+k (double) of ``ECC_INJECT``. A slice samples
+them a few cycles before its writes, so a test holds a bit for at least 16
+cycles around the writes that it means to corrupt. Initialization and sweep
+writes are corrupted like any other while the bit is set.
 
 Reset and initialization
 ------------------------
@@ -549,6 +561,8 @@ Slice buses
 
 ``bac_slice`` has these ports, all registered on both sides of the boundary.
 The request bus in cycle *t* is answered on the return bus in cycle *t* + 5.
+The ``now`` that the slices receive in cycle *c* leaves on ``dec_time`` in cycle
+*c* + 7, and register ``TIME`` reads it.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +606,12 @@ The request bus is 91 bits and the return bus 57. ``req_sweep`` and
 that the top need not model the slice's initialization time. ``rsp_deq_length``
 is the applied length and ``rsp_deq_short`` flags a dequeue that was cut to it.
 ``rsp_enq_class`` and ``rsp_deq_class`` are the record's class, to which the
-delta is charged. ``rsp_ecc_*`` flag that at least one record read in that cycle's
+delta is charged. For an enqueue and a dequeue of one queue in the same cycle,
+``rsp_deq_class`` is the class before the enqueue and ``rsp_enq_class`` the class
+after it. ``rsp_ecc_*`` flag that at least one record read in that cycle's
 operations, and used, was corrected or was uncorrectable; a read replaced by
-forwarding is not counted.
+forwarding is not counted. Sweep reads count too, and a merged enqueue and
+dequeue reads and counts once.
 
 The slice takes at most one enqueue and one dequeue per cycle, never both in
 one bank for different queues, and no operation with ``req_sweep``. It never
