@@ -72,8 +72,68 @@ run has reached routing yet, so no DRC count exists.
      - 0.100 placement, congestion 1.29, global route 0
      - not run
      - 3528 (47.1%)
+   * - :doc:`top_01_first_placement`
+     - ``bac_top``
+     - placement repair
+     - -66.1
+     - -6570.9
+     - not read
+     - not run
+     - not run
+     - 36806 (85.1%)
+   * - :doc:`top_02_open_east_spine`
+     - ``bac_top``
+     - placement repair, global route probe
+     - -185.2 (-258.5 global route)
+     - -5667.6
+     - +3.6
+     - global route 0
+     - not run
+     - 36976 (85.5%)
+   * - :doc:`top_03_east_pocket`
+     - ``bac_top``
+     - placement repair, global route probe
+     - -37.3 (-56.7 global route)
+     - -37.3
+     - +0.7
+     - global route 0
+     - not run
+     - 36813 (85.1%)
+   * - :doc:`top_04_port_fence`
+     - ``bac_top``
+     - placement repair, global route probe
+     - +0.9 (-64.6 global route)
+     - 0
+     - +0.4
+     - global route 0
+     - not run
+     - 36961 (85.5%)
+   * - :doc:`top_05_setup_margin`
+     - ``bac_top``
+     - placement repair, global route probe
+     - +14.9 (-23.2 global route)
+     - 0
+     - +0.4
+     - global route 0
+     - not run
+     - 36985 (85.5%)
+   * - :doc:`top_06_early_port_entries`
+     - ``bac_top``
+     - early sign-off on the netlist
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
 
 Area is standard cells, taps and macros, with the utilization of the core in
 parentheses. The RTL changed between runs 01 and 04 while it was being
 written, from 6,526 to about 8,400 synthesized cells, so those runs compare
 floorplans and settings, not the logic.
+
+Top runs use the same timing conditions, with 10% derates on the
+configuration banks, and the slice's abstract and timing models written from
+its placed database with ideal clocks, so their figures are estimates. The
+global-route figures time the same database on the parasitics of a global
+route that is not kept. The top's RTL changed before runs 02 and 04.
