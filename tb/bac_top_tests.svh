@@ -881,6 +881,10 @@
       enqueue(0, queue, 1, cycle + 2);
       enqueue(1, queue, 1, cycle + 3);
       quiet(24);
+      inject_once(queue, 3, 1 << (4 + k), 1, 3);
+      dequeue(0, queue, 1, 0);
+      quiet(24);
+      enqueue_now(1, queue, 0, ONCHIP, "after a dequeue read an uncorrectable record");
       read_statistics();
     end
 
