@@ -176,7 +176,8 @@ request's queue ID.
 
 An enqueue accepted in cycle *t* whose lane was empty and whose slice was free
 leaves its decision in cycle *t* + 11. With contention it waits in its lane
-first. It never leaves later than cycle *t* + 12 when the lane was empty and no
+first. Each slice serves the lanes in round-robin order, so a lane whose head
+waits for a slice issues within four of that slice's issue cycles. It never leaves later than cycle *t* + 12 when the lane was empty and no
 other lane, dequeue hold, register access or sweep slot competed for its
 slice.
 
@@ -243,13 +244,15 @@ Ordering
    * - Enqueues of one queue on one lane
      - Take effect in order
    * - Enqueues of one queue on different lanes
-     - Order is free
+     - Order is free. They take effect in the order in which their decisions
+       leave on ``dec_*``
    * - Dequeues of one queue, any lanes
      - Acceptance order, lower lane first within a cycle
    * - An enqueue and a dequeue of one queue accepted within 16 cycles of
        each other
      - Order is free. If both reach the slice in the same cycle, the dequeue
-       takes effect first
+       takes effect first. Both reach it in the same cycle when they are
+       accepted in the same cycle on empty lanes and nothing else competes
    * - Operations on one queue 1 to 4 cycles apart in the slice
      - Each sees every earlier update; no update is lost
    * - An enqueue and a dequeue of different queues in one bank, one slice,
@@ -393,7 +396,8 @@ data are held until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high
 for exactly one cycle per access, 2 to 8 cycles after the access starts, except
 that a ``CFG_COMMAND`` access during initialization is acknowledged only after
 it ends. In the cycle after ``reg_ack``, ``reg_req`` may stay high for a new
-access. Unmapped addresses read 0 and ignore writes. Registers of a class of
+access. Unmapped addresses and reserved bits read 0, and writes to them are
+ignored. Registers of a class of
 ``NUM_CLASSES`` or more read 0 and ignore writes.
 
 .. list-table::
@@ -523,6 +527,14 @@ access. Unmapped addresses read 0 and ignore writes. Registers of a class of
      - 0
      - [15:0] ``CREDITS``
 
+A read of a counter, pool count, ``TIME`` or ``HBM_CREDITS`` includes every event
+of a decision that left 16 or more cycles before the access started (32 for
+dequeues accepted before it) and may include events up to 8 cycles after
+``reg_ack``. An enqueue accepted within 16 cycles after the ``reg_ack`` of a
+write to ``SHARED_LIMIT``, ``CLASS_LIMIT`` or ``CLASS_AGE_EXP`` may see the old or
+the new value. After a write to ``TICK_SHIFT`` the phase of the next tick is
+free.
+
 Drops and spills are counted under the record's class after the decision.
 Counters that count more than one event in a cycle add them all. A record's class
 can be out of range only after an uncorrectable ECC error. Its cells then count
@@ -538,16 +550,16 @@ Reset and initialization
 
 ``rst_n`` is synchronous and active low. It must stay low for at least 16
 cycles. The unit enters reset at the first edge that samples ``rst_n`` low. A
-handshake that completes at that edge is ignored, and from that edge until
-initialization ends ``enq_ready``, ``deq_ready``, ``dec_valid``, ``spill_valid``,
-``spill_credit_ready`` and ``reg_ack`` are low. Requests in flight are lost and
+handshake that completes at that edge is ignored. From that edge until
+initialization ends ``enq_ready``, ``deq_ready``, ``dec_valid``, ``spill_valid`` and
+``spill_credit_ready`` are low, and ``reg_ack`` is low until reset ends. Requests in flight are lost and
 produce no decision or spill.
 
 Reset sets every register to its reset value, clears every counter, pool,
 bucket and lane, and sets ``now`` to 0. After the last edge with ``rst_n`` low,
 initialization writes a zero record to every queue and a zero entry to every
-configuration word, in 128 cycles. ``enq_ready`` and ``deq_ready`` rise within
-140 cycles after reset ends. Register accesses other than ``CFG_COMMAND`` are
+configuration word, in 128 cycles. ``enq_ready``, ``deq_ready`` and ``spill_credit_ready`` rise
+between 128 and 140 cycles after the last edge with ``rst_n`` low. Register accesses other than ``CFG_COMMAND`` are
 served from the first cycle after reset ends.
 
 Sixteen cycles cover the two registered copies of the reset (top, then slice),
