@@ -13,9 +13,14 @@ all: slice-place-repair
 # LEVELS
 include $(sort $(wildcard flow/*/rules.mk))
 
+# SIGN-OFF
+# Every level adds its whole sign-off run to SIGNOFF_TARGETS.
+.PHONY: signoff
+signoff: $(SIGNOFF_TARGETS)
+
 # CI
-# CI_MUTANTS=1 adds the mutant check once the testbench passes.
-CI_MUTANTS ?= 0
+# The mutant check runs in CI now that the testbench passes; CI_MUTANTS=0 leaves it out.
+CI_MUTANTS ?= 1
 ci:
 	@scripts/ci_checks $(CI_MUTANTS)
 

@@ -1,6 +1,6 @@
 // Top level of the buffer admission unit around four slices.
 module bac_top #(
-  parameter int NUM_CLASSES = 8
+  parameter int NUM_CLASSES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,8 +3,9 @@ Runs
 
 Placed runs of ``bac_slice`` are timed at SS with the functional SDC, ideal
 clocks, scan flops, 5% OCV (10% on the record banks) and 27 ps setup
-uncertainty. Hold is read at FF with ideal clocks, before any hold repair. No
-run has reached routing yet, so no DRC count exists.
+uncertainty. Hold is read at FF with ideal clocks, before any hold repair.
+Runs that reach the clock tree are timed with the built tree, and routed runs
+with parasitics extracted from the layout, hold then after repair.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,33 @@ run has reached routing yet, so no DRC count exists.
      - 0.100 placement, congestion 1.29, global route 0
      - not run
      - 3528 (47.1%)
+   * - :doc:`slice_07_macro_clock`
+     - ``bac_slice``
+     - clock tree, five attempts
+     - +21.7
+     - 0
+     - +9.3
+     - not run
+     - not run
+     - 3577 (47.7%)
+   * - :doc:`slice_08_outline`
+     - ``bac_slice``
+     - global route
+     - +21.3
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - 3593 (52.5%)
+   * - :doc:`slice_09_first_route`
+     - ``bac_slice``
+     - GDS, sign-off structure failed
+     - +19.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3593 (52.5%)
    * - :doc:`top_01_first_placement`
      - ``bac_top``
      - placement repair

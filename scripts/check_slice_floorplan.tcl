@@ -48,7 +48,8 @@ verdict utilization [expr {$utilization <= $target_utilization && $utilization >
 
 # MACROS
 # Eight banks in a row on the north edge of the core, alternating MY and R0
-# from the west, so each pair's pin edges face a channel of 8 to 10 um.
+# from the west, so each pair's pin edges face a channel of the planned width,
+# rounded up to the next M4 track.
 set banks {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -70,7 +71,8 @@ foreach entry $banks {
   verdict fixed/$name [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] [$inst getPlacementStatus]
   if {$index % 2 == 1} {
     set channel [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-    verdict channel/$name [expr {$channel >= 8.0 && $channel <= 10.0}] [format "%.3f um from [$previous getName]" $channel]
+    verdict channel/$name [expr {$channel >= $pin_channel - 0.001 && $channel < $pin_channel + 0.048}] \
+      [format "%.3f um from [$previous getName], planned %.3f um" $channel $pin_channel]
   }
   set previous $inst
   incr index

@@ -1,10 +1,11 @@
 include = "signoff/bac_top.limits.toml"
 design = "designs/bac_top.json"
 
-# Slice views: the top's own views from the placed slice until the routed
-# slice writes its hand-off views (-D slice_views=...).
+# Slice views: the routed slice's hand-off views. A top built ahead of the
+# slice's routing on its own provisional views is judged with
+# -D slice_views=build/bac_top/slice_views.
 [vars]
-slice_views = "build/bac_top/slice_views"
+slice_views = "build/bac_slice/views"
 
 [files]
 synth = "build/bac_top/synth/1_2_yosys.v"
@@ -39,10 +40,12 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The levels check reads the slice's own whole run from its out folder.
 [[macro]]
 name = "bac_slice"
 lef = "$slice_views/bac_slice.lef"
 gds = "build/bac_slice/6_final.gds"
+report = "build/bac_slice/signoff_full/report.json"
 lib = { slow = "$slice_views/bac_slice_ss.lib", typical = "$slice_views/bac_slice_tt.lib", fast = "$slice_views/bac_slice_ff.lib" }
 
 [[inserted]]
@@ -52,46 +55,44 @@ stage = "layout"
 reason = "chains 0 to 3 are stitched through the top's flops by location after global placement"
 
 # Bumps on a 40 um lattice for each rail, VSS offset by 20 um both ways. Each
-# bump feeds its M9 strap at three points under its 16 um pad.
+# bump feeds its M9 strap at three points under its 16 um pad. The lattice
+# follows the die, and make top-bumps rewrites the map when the die moves.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 15.08, 5.0], ["M9", 15.08, 11.0], ["M9", 15.08, 39.0], ["M9", 15.08, 45.0], ["M9", 15.08, 51.0],
-  ["M9", 15.08, 79.0], ["M9", 15.08, 85.0], ["M9", 15.08, 91.0], ["M9", 15.08, 119.0], ["M9", 15.08, 125.0],
-  ["M9", 15.08, 131.0], ["M9", 15.08, 159.0], ["M9", 15.08, 165.0], ["M9", 55.08, 5.0], ["M9", 55.08, 11.0],
-  ["M9", 55.08, 39.0], ["M9", 55.08, 45.0], ["M9", 55.08, 51.0], ["M9", 55.08, 79.0], ["M9", 55.08, 85.0],
-  ["M9", 55.08, 91.0], ["M9", 55.08, 119.0], ["M9", 55.08, 125.0], ["M9", 55.08, 131.0], ["M9", 55.08, 159.0],
-  ["M9", 55.08, 165.0], ["M9", 95.08, 5.0], ["M9", 95.08, 11.0], ["M9", 95.08, 39.0], ["M9", 95.08, 45.0],
-  ["M9", 95.08, 51.0], ["M9", 95.08, 79.0], ["M9", 95.08, 85.0], ["M9", 95.08, 91.0], ["M9", 95.08, 119.0],
-  ["M9", 95.08, 125.0], ["M9", 95.08, 131.0], ["M9", 95.08, 159.0], ["M9", 95.08, 165.0], ["M9", 135.08, 5.0],
-  ["M9", 135.08, 11.0], ["M9", 135.08, 39.0], ["M9", 135.08, 45.0], ["M9", 135.08, 51.0], ["M9", 135.08, 79.0],
-  ["M9", 135.08, 85.0], ["M9", 135.08, 91.0], ["M9", 135.08, 119.0], ["M9", 135.08, 125.0], ["M9", 135.08, 131.0],
-  ["M9", 135.08, 159.0], ["M9", 135.08, 165.0], ["M9", 175.08, 5.0], ["M9", 175.08, 11.0], ["M9", 175.08, 39.0],
-  ["M9", 175.08, 45.0], ["M9", 175.08, 51.0], ["M9", 175.08, 79.0], ["M9", 175.08, 85.0], ["M9", 175.08, 91.0],
-  ["M9", 175.08, 119.0], ["M9", 175.08, 125.0], ["M9", 175.08, 131.0], ["M9", 175.08, 159.0], ["M9", 175.08, 165.0],
-  ["M9", 215.08, 5.0], ["M9", 215.08, 11.0], ["M9", 215.08, 39.0], ["M9", 215.08, 45.0], ["M9", 215.08, 51.0],
-  ["M9", 215.08, 79.0], ["M9", 215.08, 85.0], ["M9", 215.08, 91.0], ["M9", 215.08, 119.0], ["M9", 215.08, 125.0],
-  ["M9", 215.08, 131.0], ["M9", 215.08, 159.0], ["M9", 215.08, 165.0], ["M9", 255.08, 5.0], ["M9", 255.08, 11.0],
-  ["M9", 255.08, 39.0], ["M9", 255.08, 45.0], ["M9", 255.08, 51.0], ["M9", 255.08, 79.0], ["M9", 255.08, 85.0],
-  ["M9", 255.08, 91.0], ["M9", 255.08, 119.0], ["M9", 255.08, 125.0], ["M9", 255.08, 131.0], ["M9", 255.08, 159.0],
-  ["M9", 255.08, 165.0],
+  ["M9", 15.08, 14.7], ["M9", 15.08, 20.7], ["M9", 15.08, 26.7], ["M9", 15.08, 54.7], ["M9", 15.08, 60.7],
+  ["M9", 15.08, 66.7], ["M9", 15.08, 94.7], ["M9", 15.08, 100.7], ["M9", 15.08, 106.7], ["M9", 15.08, 134.7],
+  ["M9", 15.08, 140.7], ["M9", 15.08, 146.7], ["M9", 55.08, 14.7], ["M9", 55.08, 20.7], ["M9", 55.08, 26.7],
+  ["M9", 55.08, 54.7], ["M9", 55.08, 60.7], ["M9", 55.08, 66.7], ["M9", 55.08, 94.7], ["M9", 55.08, 100.7],
+  ["M9", 55.08, 106.7], ["M9", 55.08, 134.7], ["M9", 55.08, 140.7], ["M9", 55.08, 146.7], ["M9", 95.08, 14.7],
+  ["M9", 95.08, 20.7], ["M9", 95.08, 26.7], ["M9", 95.08, 54.7], ["M9", 95.08, 60.7], ["M9", 95.08, 66.7],
+  ["M9", 95.08, 94.7], ["M9", 95.08, 100.7], ["M9", 95.08, 106.7], ["M9", 95.08, 134.7], ["M9", 95.08, 140.7],
+  ["M9", 95.08, 146.7], ["M9", 135.08, 14.7], ["M9", 135.08, 20.7], ["M9", 135.08, 26.7], ["M9", 135.08, 54.7],
+  ["M9", 135.08, 60.7], ["M9", 135.08, 66.7], ["M9", 135.08, 94.7], ["M9", 135.08, 100.7], ["M9", 135.08, 106.7],
+  ["M9", 135.08, 134.7], ["M9", 135.08, 140.7], ["M9", 135.08, 146.7], ["M9", 175.08, 14.7], ["M9", 175.08, 20.7],
+  ["M9", 175.08, 26.7], ["M9", 175.08, 54.7], ["M9", 175.08, 60.7], ["M9", 175.08, 66.7], ["M9", 175.08, 94.7],
+  ["M9", 175.08, 100.7], ["M9", 175.08, 106.7], ["M9", 175.08, 134.7], ["M9", 175.08, 140.7], ["M9", 175.08, 146.7],
+  ["M9", 215.08, 14.7], ["M9", 215.08, 20.7], ["M9", 215.08, 26.7], ["M9", 215.08, 54.7], ["M9", 215.08, 60.7],
+  ["M9", 215.08, 66.7], ["M9", 215.08, 94.7], ["M9", 215.08, 100.7], ["M9", 215.08, 106.7], ["M9", 215.08, 134.7],
+  ["M9", 215.08, 140.7], ["M9", 215.08, 146.7], ["M9", 235.08, 14.7], ["M9", 235.08, 20.7], ["M9", 235.08, 26.7],
+  ["M9", 235.08, 54.7], ["M9", 235.08, 60.7], ["M9", 235.08, 66.7], ["M9", 235.08, 94.7], ["M9", 235.08, 100.7],
+  ["M9", 235.08, 106.7], ["M9", 235.08, 134.7], ["M9", 235.08, 140.7], ["M9", 235.08, 146.7],
 ]
 sources.VSS = [
-  ["M9", 5.08, 19.0], ["M9", 5.08, 25.0], ["M9", 5.08, 31.0], ["M9", 5.08, 59.0], ["M9", 5.08, 65.0],
-  ["M9", 5.08, 71.0], ["M9", 5.08, 99.0], ["M9", 5.08, 105.0], ["M9", 5.08, 111.0], ["M9", 5.08, 139.0],
-  ["M9", 5.08, 145.0], ["M9", 5.08, 151.0], ["M9", 45.08, 19.0], ["M9", 45.08, 25.0], ["M9", 45.08, 31.0],
-  ["M9", 45.08, 59.0], ["M9", 45.08, 65.0], ["M9", 45.08, 71.0], ["M9", 45.08, 99.0], ["M9", 45.08, 105.0],
-  ["M9", 45.08, 111.0], ["M9", 45.08, 139.0], ["M9", 45.08, 145.0], ["M9", 45.08, 151.0], ["M9", 85.08, 19.0],
-  ["M9", 85.08, 25.0], ["M9", 85.08, 31.0], ["M9", 85.08, 59.0], ["M9", 85.08, 65.0], ["M9", 85.08, 71.0],
-  ["M9", 85.08, 99.0], ["M9", 85.08, 105.0], ["M9", 85.08, 111.0], ["M9", 85.08, 139.0], ["M9", 85.08, 145.0],
-  ["M9", 85.08, 151.0], ["M9", 125.08, 19.0], ["M9", 125.08, 25.0], ["M9", 125.08, 31.0], ["M9", 125.08, 59.0],
-  ["M9", 125.08, 65.0], ["M9", 125.08, 71.0], ["M9", 125.08, 99.0], ["M9", 125.08, 105.0], ["M9", 125.08, 111.0],
-  ["M9", 125.08, 139.0], ["M9", 125.08, 145.0], ["M9", 125.08, 151.0], ["M9", 165.08, 19.0], ["M9", 165.08, 25.0],
-  ["M9", 165.08, 31.0], ["M9", 165.08, 59.0], ["M9", 165.08, 65.0], ["M9", 165.08, 71.0], ["M9", 165.08, 99.0],
-  ["M9", 165.08, 105.0], ["M9", 165.08, 111.0], ["M9", 165.08, 139.0], ["M9", 165.08, 145.0], ["M9", 165.08, 151.0],
-  ["M9", 205.08, 19.0], ["M9", 205.08, 25.0], ["M9", 205.08, 31.0], ["M9", 205.08, 59.0], ["M9", 205.08, 65.0],
-  ["M9", 205.08, 71.0], ["M9", 205.08, 99.0], ["M9", 205.08, 105.0], ["M9", 205.08, 111.0], ["M9", 205.08, 139.0],
-  ["M9", 205.08, 145.0], ["M9", 205.08, 151.0], ["M9", 245.08, 19.0], ["M9", 245.08, 25.0], ["M9", 245.08, 31.0],
-  ["M9", 245.08, 59.0], ["M9", 245.08, 65.0], ["M9", 245.08, 71.0], ["M9", 245.08, 99.0], ["M9", 245.08, 105.0],
-  ["M9", 245.08, 111.0], ["M9", 245.08, 139.0], ["M9", 245.08, 145.0], ["M9", 245.08, 151.0],
+  ["M9", 5.08, 6.7], ["M9", 5.08, 34.7], ["M9", 5.08, 40.7], ["M9", 5.08, 46.7], ["M9", 5.08, 74.7],
+  ["M9", 5.08, 80.7], ["M9", 5.08, 86.7], ["M9", 5.08, 114.7], ["M9", 5.08, 120.7], ["M9", 5.08, 126.7],
+  ["M9", 5.08, 154.7], ["M9", 45.08, 6.7], ["M9", 45.08, 34.7], ["M9", 45.08, 40.7], ["M9", 45.08, 46.7],
+  ["M9", 45.08, 74.7], ["M9", 45.08, 80.7], ["M9", 45.08, 86.7], ["M9", 45.08, 114.7], ["M9", 45.08, 120.7],
+  ["M9", 45.08, 126.7], ["M9", 45.08, 154.7], ["M9", 85.08, 6.7], ["M9", 85.08, 34.7], ["M9", 85.08, 40.7],
+  ["M9", 85.08, 46.7], ["M9", 85.08, 74.7], ["M9", 85.08, 80.7], ["M9", 85.08, 86.7], ["M9", 85.08, 114.7],
+  ["M9", 85.08, 120.7], ["M9", 85.08, 126.7], ["M9", 85.08, 154.7], ["M9", 125.08, 6.7], ["M9", 125.08, 34.7],
+  ["M9", 125.08, 40.7], ["M9", 125.08, 46.7], ["M9", 125.08, 74.7], ["M9", 125.08, 80.7], ["M9", 125.08, 86.7],
+  ["M9", 125.08, 114.7], ["M9", 125.08, 120.7], ["M9", 125.08, 126.7], ["M9", 125.08, 154.7], ["M9", 165.08, 6.7],
+  ["M9", 165.08, 34.7], ["M9", 165.08, 40.7], ["M9", 165.08, 46.7], ["M9", 165.08, 74.7], ["M9", 165.08, 80.7],
+  ["M9", 165.08, 86.7], ["M9", 165.08, 114.7], ["M9", 165.08, 120.7], ["M9", 165.08, 126.7], ["M9", 165.08, 154.7],
+  ["M9", 205.08, 6.7], ["M9", 205.08, 34.7], ["M9", 205.08, 40.7], ["M9", 205.08, 46.7], ["M9", 205.08, 74.7],
+  ["M9", 205.08, 80.7], ["M9", 205.08, 86.7], ["M9", 205.08, 114.7], ["M9", 205.08, 120.7], ["M9", 205.08, 126.7],
+  ["M9", 205.08, 154.7], ["M9", 245.08, 6.7], ["M9", 245.08, 34.7], ["M9", 245.08, 40.7], ["M9", 245.08, 46.7],
+  ["M9", 245.08, 74.7], ["M9", 245.08, 80.7], ["M9", 245.08, 86.7], ["M9", 245.08, 114.7], ["M9", 245.08, 120.7],
+  ["M9", 245.08, 126.7], ["M9", 245.08, 154.7],
 ]

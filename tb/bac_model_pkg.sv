@@ -2,7 +2,8 @@ package bac_model_pkg;
 
   // SIZES
   localparam int NUM_QUEUES      = 4096;
-  localparam int NUM_CLASSES     = 8;
+  localparam int MIN_CLASSES     = 4;
+  localparam int MAX_CLASSES     = 12;
   localparam int NUM_LANES       = 4;
   localparam int NUM_SLICES      = 4;
   localparam int RING            = 8192;
@@ -299,8 +300,9 @@ package bac_model_pkg;
     bit [63:0] cfg_words[NUM_SLICES * 128];
     change_t   cfg_changes[int][$];
     history    shared_limit;
-    history    class_limit[NUM_CLASSES];
-    history    class_age[NUM_CLASSES];
+    history    class_limit[MAX_CLASSES];
+    history    class_age[MAX_CLASSES];
+    int        num_classes;   // from STATUS, 0 until read
     history    bucket_rate[NUM_SLICES];
     history    bucket_depth[NUM_SLICES];
 
@@ -311,8 +313,9 @@ package bac_model_pkg;
     int        most_hypotheses;
 
     function new();
+      num_classes = 0;
       shared_limit = new(64'hFFFFF);
-      for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int c = 0; c < MAX_CLASSES; c++) begin
         class_limit[c] = new(64'hFFFFF);
         class_age[c] = new(15);
       end
@@ -373,7 +376,7 @@ package bac_model_pkg;
         cfg_words[w] = 0;
       cfg_changes.delete();
       shared_limit.clear();
-      for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int c = 0; c < MAX_CLASSES; c++) begin
         class_limit[c].clear();
         class_age[c].clear();
       end
@@ -543,7 +546,7 @@ package bac_model_pkg;
       longint free_low;
       longint free_high;
       longint other;
-      ledger_range(0, NUM_CLASSES - 1, accepted - 4, accepted - 32, decided - 1, shared_low, shared_high);
+      ledger_range(0, MAX_CLASSES - 1, accepted - 4, accepted - 32, decided - 1, shared_low, shared_high);
       ledger_range(class_id, class_id, accepted - 4, accepted - 32, decided - 1, used_low, used_high);
       shared_limit.range(accepted - ORDER_WINDOW, decided, limit_low, limit_high);
       class_limit[class_id].range(accepted - ORDER_WINDOW, decided, class_limit_low, class_limit_high);
@@ -899,8 +902,6 @@ package bac_model_pkg;
             int high;
             class_id = entries[e] & 15;
             exponent = (entries[e] >> 4) & 15;
-            if (class_id >= NUM_CLASSES)
-              continue;
             threshold_range(class_id, exponent, request.t, t, low, high);
             class_age[class_id].candidates(request.t - ORDER_WINDOW, t, ages);
             foreach (ages[a]) begin
@@ -1003,7 +1004,8 @@ package bac_model_pkg;
     endfunction
 
     // REGISTER MAP
-    // Returns 1 when addr names a register and gives its value range at a read.
+    // Gives the value range of a read. Returns 0 for a register that depends on the class count
+    // while STATUS has not been read.
     function bit expect_read(int addr, longint start, longint ack, output longint low, output longint high, output bit signed_value);
       int a;
       int c;
@@ -1013,6 +1015,8 @@ package bac_model_pkg;
       low = 0;
       high = 0;
       signed_value = 0;
+      if (num_classes == 0 && (a == ADDR_STATUS || (a >= ADDR_CLASS_BASE && a < ADDR_BUCKET_BASE)))
+        return 0;
       if (a == ADDR_ID) begin
         low = ID_VALUE;
         high = ID_VALUE;
@@ -1022,7 +1026,7 @@ package bac_model_pkg;
         high = low;
       end
       else if (a == ADDR_STATUS) begin
-        low = NUM_CLASSES << 8;
+        low = num_classes << 8;
         high = low;
         if (start > reset_end + 140)
           low = low | 1;
@@ -1067,11 +1071,11 @@ package bac_model_pkg;
         high = low;
       end
       else if (a == ADDR_SHARED_USED) begin
-        ledger_range(0, NUM_CLASSES - 1, start - 16, start - 32, ack + 8, low, high);
+        ledger_range(0, MAX_CLASSES - 1, start - 16, start - 32, ack + 8, low, high);
       end
       else if (a >= ADDR_CLASS_BASE && a < ADDR_COUNTER_BASE) begin
         c = (a - ADDR_CLASS_BASE) / 16;
-        if (c < NUM_CLASSES) begin
+        if (c < num_classes) begin
           case ((a - ADDR_CLASS_BASE) % 16)
             0: begin
               low = class_limit[c].current();
@@ -1088,7 +1092,7 @@ package bac_model_pkg;
       end
       else if (a >= ADDR_COUNTER_BASE && a < ADDR_BUCKET_BASE) begin
         c = (a - ADDR_COUNTER_BASE) / 8;
-        if (c < NUM_CLASSES) begin
+        if (c < num_classes) begin
           if ((a & 4) == 0)
             ledger_range(KEY_DROPS + c, KEY_DROPS + c, start - 16, start - 32, ack + 8, low, high);
           else
@@ -1145,6 +1149,8 @@ package bac_model_pkg;
       change_t change;
       a = addr & 'hFFC;
       data = data & 'hFFFFFFFF;
+      if (num_classes == 0 && ((a == ADDR_CFG_COMMAND && data == 2) || (a >= ADDR_CLASS_BASE && a < ADDR_COUNTER_BASE)))
+        return $sformatf("write to 0x%03h before STATUS gave the class count", a);
       if (a == ADDR_CONTROL)
         control = data & 'h10F;
       else if (a == ADDR_ECC_INJECT)
@@ -1167,7 +1173,7 @@ package bac_model_pkg;
           value = {cfg_data_hi[31:0], cfg_data_lo[31:0]};
           rejected = 0;
           for (int e = 0; e < 8; e++)
-            if (value[8*e +: 4] >= NUM_CLASSES)
+            if (value[8*e +: 4] >= num_classes)
               rejected = 1;
           cfg_rejected = rejected;
           if (!rejected) begin
@@ -1183,7 +1189,7 @@ package bac_model_pkg;
         shared_limit.write(start, ack, data & 'hFFFFF);
       else if (a >= ADDR_CLASS_BASE && a < ADDR_COUNTER_BASE) begin
         c = (a - ADDR_CLASS_BASE) / 16;
-        if (c < NUM_CLASSES) begin
+        if (c < num_classes) begin
           if ((a - ADDR_CLASS_BASE) % 16 == 0)
             class_limit[c].write(start, ack, data & 'hFFFFF);
           else if ((a - ADDR_CLASS_BASE) % 16 == 8)

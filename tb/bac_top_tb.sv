@@ -193,10 +193,14 @@ module bac_top_tb;
   int        latency_low;
   int        latency_high;
   int        timed_count;
-  int        exact_latency;
+  bit        exact_timing;
+  int        slot_delays;
   int        spills_on[4];
   int        lane_decisions[4];
+  longint    last_decision_at[4];
+  int        decision_run[4];     // decisions in consecutive cycles
   int        lane_dequeues[4];
+  int        deq_write_slot[4];   // buffer slot of the lane's next dequeue
   int        spilled_cells[4];
 
   // register port
@@ -361,8 +365,10 @@ module bac_top_tb;
   // RESET OF THE BENCH'S VIEW
   function automatic void unit_reset();
     model.reset_state(cycle);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       timed_flags[i].delete();
+      deq_write_slot[i] = 0;
+    end
     for (int q = 0; q < NUM_QUEUES; q++)
       enq_open[q] = 0;
     in_reset = 1;
@@ -452,6 +458,14 @@ module bac_top_tb;
     dec_time_known = 1;
   endfunction
 
+  // A sweep slot is the first cycle of a tick whose number is a multiple of 16, as the slice pins see now.
+  // That now leaves on dec_time seven cycles later.
+  function automatic bit sweep_slot_at(longint slice_cycle);
+    longint now;
+    now = model.dec_time_at(slice_cycle + 7);
+    return now % 16 == 0 && now != model.dec_time_at(slice_cycle + 6);
+  endfunction
+
   function automatic void watch_decisions();
     bit   expect_spill[4];
     int   expect_queue[4];
@@ -487,10 +501,16 @@ module bac_top_tb;
         latency_low = int'(cycle - accepted);
       if (cycle - accepted > latency_high)
         latency_high = int'(cycle - accepted);
+      decision_run[i] = (cycle == last_decision_at[i] + 1) ? decision_run[i] + 1 : 1;
+      last_decision_at[i] = cycle;
       if (timed) begin
+        int expected;
         timed_count++;
-        if (exact_latency > 0)
-          check(cycle - accepted == exact_latency, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles, not %0d", queue, i, cycle - accepted, exact_latency));
+        expected = sweep_slot_at(accepted + 4) ? 12 : 11;
+        if (expected == 12)
+          slot_delays++;
+        if (exact_timing)
+          check(cycle - accepted == expected, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles, not %0d", queue, i, cycle - accepted, expected));
         else
           check(cycle - accepted <= 12, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles", queue, i, cycle - accepted));
       end
@@ -532,7 +552,10 @@ module bac_top_tb;
     longint high;
     bit signed_value;
     longint value;
-    void'(model.expect_read(read.addr, read.start, read.ack, low, high, signed_value));
+    if (!model.expect_read(read.addr, read.start, read.ack, low, high, signed_value)) begin
+      fail($sformatf("register 0x%03h read at cycle %0d before STATUS gave the class count", read.addr, read.ack));
+      return;
+    end
     if (signed_value) begin
       value = longint'(signed'(read.value));
       check(read.value[31:24] == {8{read.value[23]}}, $sformatf("register 0x%03h reads 0x%08h, not a sign-extended 24-bit value", read.addr, read.value));
@@ -551,9 +574,21 @@ module bac_top_tb;
     end
   endfunction
 
+  // The class count is a parameter of the unit, so the bench takes it from the first STATUS read.
+  function automatic void learn_classes(logic [31:0] status);
+    int count;
+    count = int'(status[11:8]);
+    if (model.num_classes != 0)
+      return;
+    check(count >= MIN_CLASSES && count <= MAX_CLASSES, $sformatf("STATUS gives %0d classes", count));
+    model.num_classes = (count < MIN_CLASSES || count > MAX_CLASSES) ? MIN_CLASSES : count;
+    $display("NUM_CLASSES %0d from STATUS", count);
+  endfunction
+
   function automatic void watch_register_port();
     longint distance;
     bit command;
+    string problem;
     if (reg_busy && reg_acked) begin
       check(reg_ack == 0, "reg_ack is high for more than one cycle");
       reg_busy = 0;
@@ -580,7 +615,9 @@ module bac_top_tb;
       check(reg_rdata == 0, $sformatf("reg_rdata is 0x%08h with the acknowledgement of a write", reg_rdata));
       if ((reg_current.addr & 'hFFC) == ADDR_CONTROL)
         tick_stable_from = cycle + 32 + 2 * ((64'd1 << (model.control & 15)) + (64'd1 << (reg_current.data & 15)));
-      void'(model.complete_write(reg_current.addr, reg_current.data, reg_start, cycle));
+      problem = model.complete_write(reg_current.addr, reg_current.data, reg_start, cycle);
+      if (problem != "")
+        fail(problem);
     end
     else begin
       read_t read;
@@ -588,6 +625,8 @@ module bac_top_tb;
       read.start = reg_start;
       read.ack = cycle;
       read.value = reg_rdata;
+      if ((reg_current.addr & 'hFFC) == ADDR_STATUS)
+        learn_classes(reg_rdata);
       if (model.follows_traffic(reg_current.addr))
         reads_to_judge.push_back(read);
       else
@@ -682,6 +721,7 @@ module bac_top_tb;
         deq_showing[i] = 0;
         count_dequeues++;
         lane_dequeues[i]++;
+        deq_write_slot[i] = 1 - deq_write_slot[i];
       end
       if (initialized && !in_reset) begin
         if (!deq_ready[i]) begin
@@ -998,11 +1038,12 @@ module bac_top_tb;
   // Reads every pool and counter, which the model checks exactly on a quiet unit.
   task automatic read_statistics();
     longint data;
+    check(model.num_classes != 0, "statistics read before STATUS gave the class count");
     read_register(ADDR_SHARED_USED, data);
     read_register(ADDR_DEQ_ERRORS, data);
     read_register(ADDR_ECC_CORRECTED, data);
     read_register(ADDR_ECC_UNCORRECTABLE, data);
-    for (int c = 0; c < NUM_CLASSES; c++) begin
+    for (int c = 0; c < model.num_classes; c++) begin
       read_register(class_used_addr(c), data);
       read_register(class_drops_addr(c), data);
       read_register(class_spills_addr(c), data);
@@ -1015,13 +1056,19 @@ module bac_top_tb;
 
   task automatic expect_pools_empty(string what);
     expect_register(ADDR_SHARED_USED, 0, what);
-    for (int c = 0; c < NUM_CLASSES; c++)
+    for (int c = 0; c < model.num_classes; c++)
       expect_register(class_used_addr(c), 0, what);
+  endtask
+
+  task automatic read_status();
+    longint data;
+    read_register(ADDR_STATUS, data);
   endtask
 
   task automatic start_run(int length = 20);
     reset_unit(length);
     wait_initialized();
+    read_status();
     cycles(4);
   endtask
 
@@ -1084,7 +1131,10 @@ module bac_top_tb;
       hbm_pulses_sent[i] = 0;
       spills_on[i] = 0;
       lane_decisions[i] = 0;
+      last_decision_at[i] = -10;
+      decision_run[i] = 0;
       lane_dequeues[i] = 0;
+      deq_write_slot[i] = 0;
       spilled_cells[i] = 0;
     end
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -1118,7 +1168,8 @@ module bac_top_tb;
     latency_low = 1000;
     latency_high = 0;
     timed_count = 0;
-    exact_latency = 0;
+    exact_timing = 0;
+    slot_delays = 0;
     reg_plan.delete();
     reg_busy = 0;
     reg_acked = 0;

@@ -26,7 +26,7 @@
     end
     for (int w = 0; w < 16; w++) begin
       for (int e = 0; e < 8; e++)
-        word[8*e +: 8] = 8'(((e & 1) << 4) | ((w + e) % NUM_CLASSES));
+        word[8*e +: 8] = 8'(((e & 1) << 4) | ((w + e) % model.num_classes));
       set_word(w * 32, word);
     end
     quiet(20);
@@ -63,19 +63,21 @@
   endtask
 
   // LATENCY
-  // One request at a time, so that every lane is empty and every slice free.
+  // One request at a time, so that every lane is empty and every slice free. A request that meets a sweep
+  // slot at the slice pins takes one cycle more.
   task automatic test_latency();
     int lane;
     int slices[4];
     int swap;
     int other;
+    int slots_before;
     watchdog_limit = 20000;
     start_run();
     set_control(15, 1);
     quiet(20);
 
     // SINGLE REQUESTS
-    exact_latency = 11;
+    exact_timing = 1;
     for (int n = 0; n < 160; n++) begin
       lane = pick(0, 3);
       enqueue(lane, pick(0, NUM_QUEUES - 1), pick(0, 63), 0, 1);
@@ -100,7 +102,6 @@
     quiet(20);
 
     // SWEEP SLOTS AND NO PARKING
-    exact_latency = 0;
     set_control(4, 0);
     quiet(20);
     for (int n = 0; n < 60; n++) begin
@@ -108,9 +109,21 @@
       cycles(pick(16, 24));
     end
     quiet(20);
+
+    // SWEEP SLOT AT EVERY PHASE
+    // With one tick a cycle the slots are 16 cycles apart, and requests 17 cycles apart meet each phase once.
+    set_control(0, 1);
+    quiet(20);
+    slots_before = slot_delays;
+    for (int n = 0; n < 48; n++) begin
+      enqueue(n % 4, pick(0, NUM_QUEUES - 1), pick(0, 63), 0, 1);
+      cycles(17);
+    end
+    quiet(20);
+    check(slot_delays - slots_before == 3, $sformatf("%0d of 48 requests at every phase met a sweep slot, not 3", slot_delays - slots_before));
     $display("FIGURE latency_cycles_max %0d", latency_high);
     $display("FIGURE latency_cycles_min %0d", latency_low);
-    check(timed_count == 160 + 160 + 60, $sformatf("%0d timed decisions seen", timed_count));
+    check(timed_count == 160 + 160 + 60 + 48, $sformatf("%0d timed decisions seen", timed_count));
   endtask
 
   // HAMMER
@@ -384,6 +397,7 @@
   task automatic test_pools();
     int exponents[8];
     int queue;
+    int top_class;
     record_t r;
     int prior;
     bit [63:0] word;
@@ -400,11 +414,11 @@
       exponent = exponents[n % 8];
       queue = queue_in(n % 4, n % 8, 10 + n);
       if (exponent >= 8)
-        threshold_walk(queue, n % 8, exponent, 'hFFFFF - pick(0, 'h3FFFF) * ((n / 8) % 2), 'hFFFFF - pick(0, 'h3FFFF) * (n % 2));
+        threshold_walk(queue, n % model.num_classes, exponent, 'hFFFFF - pick(0, 'h3FFFF) * ((n / 8) % 2), 'hFFFFF - pick(0, 'h3FFFF) * (n % 2));
       else if ((n / 8) % 2)
-        threshold_walk(queue, n % 8, exponent, pick(900, 6000), pick(100, 900));
+        threshold_walk(queue, n % model.num_classes, exponent, pick(900, 6000), pick(100, 900));
       else
-        threshold_walk(queue, n % 8, exponent, pick(100, 900), pick(900, 6000));
+        threshold_walk(queue, n % model.num_classes, exponent, pick(100, 900), pick(900, 6000));
     end
     // Large pools with the smaller one less than 2^18 cells below the other, and short packets,
     // so that a walk ends within a few cells of its threshold.
@@ -415,12 +429,12 @@
       smaller = larger - pick(1, 'h3FFFF);
       queue = queue_in(n % 4, (n + 3) % 8, 40 + n);
       if (n % 2)
-        threshold_walk(queue, n % 8, 12 + n % 4, larger, smaller, 15);
+        threshold_walk(queue, n % model.num_classes, 12 + n % 4, larger, smaller, 15);
       else
-        threshold_walk(queue, n % 8, 12 + n % 4, smaller, larger, 15);
+        threshold_walk(queue, n % model.num_classes, 12 + n % 4, smaller, larger, 15);
     end
     write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
-    for (int c = 0; c < NUM_CLASSES; c++)
+    for (int c = 0; c < model.num_classes; c++)
       write_register(class_limit_addr(c), 'hFFFFF);
     quiet(40);
     expect_pools_empty("after the threshold walks");
@@ -455,7 +469,7 @@
     // CLASS CHANGE OF NON-EMPTY QUEUES UNDER TRAFFIC
     for (int w = 0; w < 8; w++) begin
       for (int e = 0; e < 8; e++)
-        word[8*e +: 8] = 8'((((w + e) % 4) << 4) | (2 + (w + e) % 4));
+        word[8*e +: 8] = 8'((((w + e) % 4) << 4) | ((2 + (w + e) % 4) % model.num_classes));
       set_word(w, word);
     end
     cycles(600);
@@ -465,7 +479,7 @@
 
     // CLASS ADOPTION OF ONE QUEUE
     write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
-    for (int c = 0; c < NUM_CLASSES; c++)
+    for (int c = 0; c < model.num_classes; c++)
       write_register(class_limit_addr(c), 'hFFFFF);
     queue = 200;
     set_entry(queue, 1, 0);
@@ -483,12 +497,13 @@
     drain();
 
     // OUT-OF-RANGE CLASS CODES
+    top_class = model.num_classes - 1;
     word = model.cfg_words[7];
     write_register(ADDR_CFG_INDEX, 7);
-    write_register(ADDR_CFG_DATA_LO, 'h00000800 | (word[31:0] & 'hFFFF00FF));
+    write_register(ADDR_CFG_DATA_LO, (model.num_classes << 8) | (word[31:0] & 'hFFFF00FF));
     write_register(ADDR_CFG_DATA_HI, word[63:32]);
     write_register(ADDR_CFG_COMMAND, 2);
-    expect_register(ADDR_CFG_COMMAND, 'h100, "class 8 rejected");
+    expect_register(ADDR_CFG_COMMAND, 'h100, $sformatf("class %0d rejected", model.num_classes));
     write_register(ADDR_CFG_DATA_HI, 'h0F000000);
     write_register(ADDR_CFG_COMMAND, 2);
     expect_register(ADDR_CFG_COMMAND, 'h100, "class 15 rejected");
@@ -496,10 +511,10 @@
     expect_register(ADDR_CFG_DATA_LO, word[31:0], "rejected word not written");
     expect_register(ADDR_CFG_DATA_HI, word[63:32], "rejected word not written");
     expect_register(ADDR_CFG_COMMAND, 0, "read command clears the rejection");
-    word[7:0] = 8'h17;
+    word[7:0] = 8'('h10 | top_class);
     set_word(7, word);
     expect_register(ADDR_CFG_COMMAND, 0, "valid word accepted");
-    for (int c = NUM_CLASSES; c < 16; c++) begin
+    for (int c = model.num_classes; c < 16; c++) begin
       write_register(class_limit_addr(c), 123);
       write_register(class_age_addr(c), 3);
       read_register(class_limit_addr(c), data);
@@ -509,7 +524,7 @@
       read_register(class_spills_addr(c), data);
     end
     enqueue_now(0, 56, 5, ONCHIP, "entry written after a rejection");
-    expect_register(class_used_addr(7), 5, "class of the new entry");
+    expect_register(class_used_addr(top_class), 5, "class of the new entry");
   endtask
 
   // SPILL STATE, BUCKETS AND CREDITS
@@ -637,6 +652,25 @@
         check(data == 256 || (data % rate == 0 && data < 256), $sformatf("tokens %0d on the way to a 256 cap in steps of %0d", data, rate));
       end
       expect_register(bucket_tokens_addr(k), 256, "one-cell bucket at its cap");
+
+      // A debit that leaves the count just below the cap, followed by one that takes it far below.
+      // From the 3 tokens that a one-cell spill leaves, 84 zero-length requests at a refill of 3 reach 255.
+      // Every request is debited, and only a cap taken too early changes the count modulo 3. A long tick
+      // keeps sweep slots out of the run of requests.
+      set_control(15, 1);
+      write_register(bucket_rate_addr(k), 3);
+      quiet(8);
+      enqueue(0, queue_in(k, 6, 43), 1);
+      for (int n = 0; n < 84; n++)
+        enqueue(0, queue_in(k, 7, 43), 0);
+      enqueue(0, queue_in(k, 6, 43), 20);
+      quiet(8);
+      check(decision_run[0] == 86, $sformatf("the 86 requests to bucket %0d left in %0d consecutive cycles, not all", k, decision_run[0]));
+      read_register(bucket_tokens_addr(k), data);
+      data = longint'(signed'(data[31:0]));
+      tokens = 255 + 3 - 20 * 256;
+      check(data >= tokens && data < 256 && (data - tokens) % 3 == 0, $sformatf("tokens %0d after a debit to 255 and one of 20 cells, expected %0d plus a multiple of 3", data, tokens));
+      set_control(4, 1);
       set_bucket(k, 'h4000, 1024);
       quiet(24);
     end
@@ -670,6 +704,7 @@
   // REGISTER PORT
   task automatic test_registers();
     int ids[$];
+    int top_class;
     longint data;
     int addresses[$];
     int addr;
@@ -677,13 +712,14 @@
     watchdog_limit = 30000;
 
     // CONFIGURATION WRITE IN THE FIRST CYCLE AFTER RESET
+    // The class count is not known yet, so the word holds only codes below the smallest count.
     reset_cycles_left = 16;
     cycles(4);
     ids.push_back(post_register(1, ADDR_CFG_INDEX, 127));
-    ids.push_back(post_register(1, ADDR_CFG_DATA_LO, 'h07152433));
-    ids.push_back(post_register(1, ADDR_CFG_DATA_HI, 'h36251406));
-    ids.push_back(post_register(1, ADDR_CFG_COMMAND, 2));
+    ids.push_back(post_register(1, ADDR_CFG_DATA_LO, 'h03122130));
+    ids.push_back(post_register(1, ADDR_CFG_DATA_HI, 'h32211003));
     ids.push_back(post_register(0, ADDR_STATUS, 0));
+    ids.push_back(post_register(1, ADDR_CFG_COMMAND, 2));
     while (reset_cycles_left > 0 || in_reset)
       @(posedge clk);
     foreach (ids[i])
@@ -693,8 +729,8 @@
     write_register(ADDR_CFG_DATA_LO, 0);
     write_register(ADDR_CFG_DATA_HI, 0);
     write_register(ADDR_CFG_COMMAND, 1);
-    expect_register(ADDR_CFG_DATA_LO, 'h07152433, "word written during initialization");
-    expect_register(ADDR_CFG_DATA_HI, 'h36251406, "word written during initialization");
+    expect_register(ADDR_CFG_DATA_LO, 'h03122130, "word written during initialization");
+    expect_register(ADDR_CFG_DATA_HI, 'h32211003, "word written during initialization");
 
     // RESET VALUES AND THE WHOLE MAP
     for (int a = 0; a < 'h40; a += 4)
@@ -741,7 +777,7 @@
 
     // LIMITS BACK TO THEIR RESET VALUES
     write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
-    for (int c = 0; c < NUM_CLASSES; c++) begin
+    for (int c = 0; c < model.num_classes; c++) begin
       write_register(class_limit_addr(c), 'hFFFFF);
       write_register(class_age_addr(c), 15);
     end
@@ -767,7 +803,7 @@
         0: begin
           word = 0;
           for (int e = 0; e < 8; e++)
-            word[8*e +: 8] = 8'((pick(0, 15) << 4) | pick(0, NUM_CLASSES - 1));
+            word[8*e +: 8] = 8'((pick(0, 15) << 4) | pick(0, model.num_classes - 1));
           void'(post_register(1, ADDR_CFG_INDEX, pick(0, 511)));
           void'(post_register(1, ADDR_CFG_DATA_LO, word[31:0]));
           void'(post_register(1, ADDR_CFG_DATA_HI, word[63:32]));
@@ -793,6 +829,7 @@
     read_statistics();
 
     // RESET IN MID-TRAFFIC, THEN A WRITE TO QUEUE 1023 IN THE FIRST CYCLE
+    top_class = model.num_classes - 1;
     traffic(1, 1, 80, 80, 0, NUM_QUEUES - 1, 0, 63);
     cycles(150);
     reset_cycles_left = 16;
@@ -801,7 +838,7 @@
     ids.delete();
     ids.push_back(post_register(1, ADDR_CFG_INDEX, 127));
     ids.push_back(post_register(1, ADDR_CFG_DATA_LO, 'h11111111));
-    ids.push_back(post_register(1, ADDR_CFG_DATA_HI, 'h05111111));
+    ids.push_back(post_register(1, ADDR_CFG_DATA_HI, (top_class << 24) | 'h111111));
     ids.push_back(post_register(1, ADDR_CFG_COMMAND, 2));
     while (reset_cycles_left > 0 || in_reset)
       @(posedge clk);
@@ -814,9 +851,9 @@
     for (int q = 0; q < NUM_QUEUES; q++)
       stocked_at[q] = -1;
     enqueue_now(0, 1023, 9, ONCHIP, "queue 1023 after its entry was written");
-    expect_register(class_used_addr(5), 9, "class written in the first cycle after reset");
+    expect_register(class_used_addr(top_class), 9, "class written in the first cycle after reset");
     write_register(ADDR_CFG_COMMAND, 1);
-    expect_register(ADDR_CFG_DATA_HI, 'h05111111, "word written in the first cycle after reset");
+    expect_register(ADDR_CFG_DATA_HI, (top_class << 24) | 'h111111, "word written in the first cycle after reset");
   endtask
 
   // ECC
@@ -934,6 +971,7 @@
     cycles(30);
     hbm_noise = 0;
     wait_initialized();
+    read_status();
     quiet(20);
     for (int k = 0; k < 4; k++)
       expect_register(hbm_credits_addr(k), 0, "pulses sent while spill_credit_ready was low");
@@ -1111,6 +1149,7 @@
     bit newest_now;
     longint when;
     int order_queues[$];
+    int top_class;
     watchdog_limit = 60000;
     start_run();
     egress_takes = 0;
@@ -1197,13 +1236,14 @@
     quiet(20);
 
     // EMPTY QUEUES WITH AN OLD HEAD
-    // Class 4 has no pool space and no bucket is set, so a packet of one or more cells is dropped and leaves
-    // the empty record with its old head. A following empty packet is stored, since the queue is empty.
-    write_register(class_limit_addr(4), 0);
-    write_register(class_age_addr(4), 6);
+    // The top class has no pool space and no bucket is set, so a packet of one or more cells is dropped and
+    // leaves the empty record with its old head. A following empty packet is stored, since the queue is empty.
+    top_class = model.num_classes - 1;
+    write_register(class_limit_addr(top_class), 0);
+    write_register(class_age_addr(top_class), 6);
     for (int n = 0; n < 40; n++) begin
       queue = queue_in(n % 4, (n / 4) % 8, 60 + n / 32);
-      set_entry(queue, (n % 2) ? 4 : 1, 0);
+      set_entry(queue, (n % 2) ? top_class : 1, 0);
       quiet(8);
       enqueue_now(n % 4, queue, 6);
       cycles(20);
@@ -1251,8 +1291,54 @@
               dequeue(older_lane, queue, 1, 0, younger_now ? HEAD_BEFORE : HEAD_NOW, 32768, when);
           end
       dequeue(younger_lane, queue, 1, 0, younger_now ? HEAD_NOW : HEAD_BEFORE, 32768, when + 4 + (n / 48));
-      cycles(50);
+      cycles(30);
       enqueue_now(pick(0, 3), queue, 1, younger_now ? ONCHIP : DROP, "younger dequeue held behind an older one");
+      cycles(4);
+    end
+    quiet(20);
+
+    // EVERY PAIR OF BUFFER SLOTS
+    // The older dequeue enters the slot chosen by the two or three stream entries ahead of it, and the
+    // younger one follows in the next cycle, in the slot chosen by a dequeue to another slice ahead of it.
+    // The enqueue that shows the last head comes more than 16 cycles after the younger dequeue, and soon
+    // enough that a head of now is still within the 64-tick age limit.
+    for (int n = 0; n < 48; n++) begin
+      int older_lane;
+      int younger_lane;
+      int older_slot;
+      int younger_slot;
+      int ahead;
+      int target;
+      int slice;
+      bit younger_now;
+      older_lane = n / 12;
+      younger_lane = (older_lane + 1 + (n / 4) % 3) % 4;
+      older_slot = n % 2;
+      younger_slot = (n / 2) % 2;
+      younger_now = pick(0, 1);
+      queue = order_queues[n % 24];
+      slice = queue >> 10;
+      enqueue_now(n % 4, queue, 4);
+      cycles(20);
+      if (deq_write_slot[younger_lane] != younger_slot)
+        dequeue(younger_lane, queue_in((slice + 1) % 4, 0, 127), 0, 0);
+      ahead = (deq_write_slot[older_lane] == older_slot) ? 2 : 3;
+      target = lane_dequeues[older_lane] + ahead + 1;
+      for (int i = 0; i < 4; i++)
+        if (i != younger_lane)
+          for (int m = 0; m < 6; m++) begin
+            if (i == older_lane && m == ahead)
+              dequeue(older_lane, queue, 1, 0, younger_now ? HEAD_BEFORE : HEAD_NOW, 32768);
+            dequeue(i, queue_in(slice, pick(0, 7), 120 + pick(0, 7)), 0, 0);
+          end
+      while (lane_dequeues[older_lane] < target)
+        @(posedge clk);
+      check(deq_write_slot[younger_lane] == younger_slot && deq_write_slot[older_lane] != older_slot,
+            $sformatf("dequeue lanes %0d and %0d are not at the slots meant for the order pair", older_lane, younger_lane));
+      dequeue(younger_lane, queue, 1, 0, younger_now ? HEAD_NOW : HEAD_BEFORE, 32768);
+      cycles(24);
+      enqueue_now(pick(0, 3), queue, 1, younger_now ? ONCHIP : DROP,
+                  $sformatf("dequeue in lane %0d slot %0d after an older one in lane %0d slot %0d", younger_lane, younger_slot, older_lane, older_slot));
       cycles(4);
     end
     quiet(20);
@@ -1318,13 +1404,13 @@
       for (int k = 0; k < 4; k++)
         set_bucket(k, pick(0, 3) == 0 ? 0 : pick(64, 'h5000), pick(0, 2000));
       write_register(ADDR_SHARED_LIMIT, pick(0, 3) == 0 ? 'hFFFFF : pick(1000, 20000));
-      for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int c = 0; c < model.num_classes; c++) begin
         write_register(class_limit_addr(c), pick(0, 1) ? 'hFFFFF : pick(500, 8000));
         write_register(class_age_addr(c), pick(8, 15));
       end
       for (int n = 0; n < 8; n++) begin
         for (int e = 0; e < 8; e++)
-          word[8*e +: 8] = 8'((pick(0, 4) << 4) | pick(0, NUM_CLASSES - 1));
+          word[8*e +: 8] = 8'((pick(0, 4) << 4) | pick(0, model.num_classes - 1));
         set_word(pick(0, 511), word);
       end
       quiet(24);
@@ -1333,7 +1419,7 @@
       for (int n = 0; n < phase_cycles / 10; n++) begin
         if (pick(0, 3) == 0) begin
           for (int e = 0; e < 8; e++)
-            word[8*e +: 8] = 8'((pick(0, 4) << 4) | pick(0, NUM_CLASSES - 1));
+            word[8*e +: 8] = 8'((pick(0, 4) << 4) | pick(0, model.num_classes - 1));
           void'(post_register(1, ADDR_CFG_INDEX, pick(0, 511)));
           void'(post_register(1, ADDR_CFG_DATA_LO, word[31:0]));
           void'(post_register(1, ADDR_CFG_DATA_HI, word[63:32]));

@@ -10,6 +10,29 @@ BAC_SLICE_SCAN_ODB := $(BAC_SLICE_BUILD)/3_1_scan.odb
 BAC_SLICE_GLOBAL_ODB := $(BAC_SLICE_BUILD)/3_2_global_place.odb
 BAC_SLICE_PLACED_ODB := $(BAC_SLICE_BUILD)/3_3_place_repair.odb
 BAC_SLICE_PLACED_REPORT := $(BAC_SLICE_BUILD)/reports/3_3_placed.txt
+BAC_SLICE_CTS_ODB := $(BAC_SLICE_BUILD)/4_1_cts.odb
+BAC_SLICE_GRT_ODB := $(BAC_SLICE_BUILD)/5_1_grt.odb
+BAC_SLICE_ROUTE_ODB := $(BAC_SLICE_BUILD)/5_2_route.odb
+BAC_SLICE_FILL_ODB := $(BAC_SLICE_BUILD)/5_3_fill.odb
+BAC_SLICE_TRIM_ODB := $(BAC_SLICE_BUILD)/5_4_clock_trim.odb
+BAC_SLICE_FINAL_ODB := $(BAC_SLICE_BUILD)/6_final.odb
+BAC_SLICE_FINAL_REPORT := $(BAC_SLICE_BUILD)/reports/6_final.txt
+BAC_SLICE_CHANNEL_REPORT := $(BAC_SLICE_BUILD)/reports/5_1_channels.txt
+
+# HAND-OFF VIEWS
+# The top takes the routed slice through these names.
+BAC_SLICE_GDS := $(BAC_SLICE_BUILD)/6_final.gds
+BAC_SLICE_NETLIST := $(BAC_SLICE_BUILD)/6_final.v
+BAC_SLICE_DEF := $(BAC_SLICE_BUILD)/6_final.def
+BAC_SLICE_SPEF := $(BAC_SLICE_BUILD)/6_final.spef
+BAC_SLICE_VIEWS := $(BAC_SLICE_BUILD)/views
+BAC_SLICE_LEF := $(BAC_SLICE_VIEWS)/bac_slice.lef
+BAC_SLICE_LIB_SS := $(BAC_SLICE_VIEWS)/bac_slice_ss.lib
+BAC_SLICE_LIB_TT := $(BAC_SLICE_VIEWS)/bac_slice_tt.lib
+BAC_SLICE_LIB_FF := $(BAC_SLICE_VIEWS)/bac_slice_ff.lib
+BAC_SLICE_SDC_FUNC := $(BAC_SLICE_VIEWS)/bac_slice_func.sdc
+BAC_SLICE_SDC_SHIFT := $(BAC_SLICE_VIEWS)/bac_slice_shift.sdc
+BAC_SLICE_SIGNOFF := $(BAC_SLICE_BUILD)/signoff_full
 BAC_SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 BAC_SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -38,11 +61,12 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 SLICE_SETUP := flow/bac_slice/open.tcl flow/bac_slice/settings.tcl \
   flow/bac_slice/constraints.sdc constraints/bac_slice_ports.sdc
-SLICE_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) \
+SLICE_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) STAGE_REPORTS=$(BAC_SLICE_BUILD)/reports \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_slice/$(3).tcl
 
 .PHONY: slice-synth slice-floorplan slice-macros slice-pins slice-pdn slice-taps \
-  slice-scan slice-global-place slice-place-repair slice-report slice-clean
+  slice-scan slice-global-place slice-place-repair slice-cts slice-grt slice-route slice-fill slice-clock-trim \
+  slice-final slice-gds slice-final-report slice-channels slice-views slice-handoff slice-signoff slice-report slice-clean
 
 slice-synth:
 	@if [ -z "$(strip $(SLICE_RTL))" ]; then echo "slice-synth: no RTL sources for bac_slice"; exit 1; fi
@@ -94,6 +118,108 @@ slice-place-repair: slice-global-place
 	  flow/bac_slice/place_repair.tcl -- \
 	  $(call SLICE_OPENROAD,$(BAC_SLICE_GLOBAL_ODB),$(BAC_SLICE_PLACED_ODB),place_repair)
 
+# CLOCK TREE AND ROUTING STAGES
+slice-cts: slice-place-repair
+	@scripts/run_stage $(BAC_SLICE_CTS_ODB) $(BAC_SLICE_BUILD)/logs/4_1_cts.log \
+	  $(BAC_SLICE_PLACED_ODB) $(SLICE_SETUP) flow/bac_slice/checks.tcl flow/bac_slice/cts.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_PLACED_ODB),$(BAC_SLICE_CTS_ODB),cts)
+
+slice-grt: slice-cts
+	@mkdir -p $(BAC_SLICE_BUILD)/reports
+	@scripts/run_stage $(BAC_SLICE_GRT_ODB) $(BAC_SLICE_BUILD)/logs/5_1_grt.log \
+	  $(BAC_SLICE_CTS_ODB) $(SLICE_SETUP) flow/bac_slice/checks.tcl flow/bac_slice/global_route.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_CTS_ODB),$(BAC_SLICE_GRT_ODB),global_route)
+
+slice-route: slice-grt
+	@scripts/run_stage $(BAC_SLICE_ROUTE_ODB) $(BAC_SLICE_BUILD)/logs/5_2_route.log \
+	  $(BAC_SLICE_GRT_ODB) $(SLICE_SETUP) flow/bac_slice/detail_route.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_GRT_ODB),$(BAC_SLICE_ROUTE_ODB),detail_route)
+
+slice-fill: slice-route
+	@scripts/run_stage $(BAC_SLICE_FILL_ODB) $(BAC_SLICE_BUILD)/logs/5_3_fill.log \
+	  $(BAC_SLICE_ROUTE_ODB) $(SLICE_SETUP) flow/bac_slice/fill.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_ROUTE_ODB),$(BAC_SLICE_FILL_ODB),fill)
+
+slice-clock-trim: slice-fill
+	@scripts/run_stage $(BAC_SLICE_TRIM_ODB) $(BAC_SLICE_BUILD)/logs/5_4_clock_trim.log \
+	  $(BAC_SLICE_FILL_ODB) $(SLICE_SETUP) flow/bac_slice/checks.tcl flow/bac_slice/clock_trim.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_FILL_ODB),$(BAC_SLICE_TRIM_ODB),clock_trim)
+
+# FINAL DATABASE, NETLIST, DEF, SPEF AND GDS
+slice-final: slice-clock-trim
+	@scripts/run_stage $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_BUILD)/logs/6_final.log \
+	  $(BAC_SLICE_TRIM_ODB) $(SLICE_SETUP) flow/bac_slice/final.tcl -- \
+	  $(call SLICE_OPENROAD,$(BAC_SLICE_TRIM_ODB),$(BAC_SLICE_FINAL_ODB),final)
+
+# The GDS is merged from the DEF and the cell libraries' GDS by the flow's own
+# KLayout script, with a technology file made for this build. The record banks
+# have no GDS and stay empty cells.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_KLAYOUT_TECH := $(BAC_SLICE_BUILD)/klayout/bac_slice.lyt
+SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(BAC_SLICE_MACRO_LEF)
+SLICE_CELL_GDS := $(foreach flavour,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+slice-gds: slice-final
+	@scripts/run_stage $(BAC_SLICE_GDS) $(BAC_SLICE_BUILD)/logs/6_gds.log \
+	  $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_DEF) $(SLICE_LEFS) $(SLICE_CELL_GDS) -- \
+	  sh -c 'mkdir -p $(dir $(SLICE_KLAYOUT_TECH)) && \
+	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	      --output $(SLICE_KLAYOUT_TECH) --lef-files $(SLICE_LEFS) --reference-dir $(BAC_SLICE_BUILD) && \
+	    GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=bac_slice -rd in_def=$(BAC_SLICE_DEF) \
+	      -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BAC_SLICE_GDS) \
+	      -rd tech_file=$(SLICE_KLAYOUT_TECH) -r $(FLOW_HOME)/util/def2stream.py'
+
+slice-final-report: slice-gds
+	@scripts/run_stage $(BAC_SLICE_FINAL_REPORT) $(BAC_SLICE_BUILD)/logs/6_report.log \
+	  $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_SPEF) constraints/bac_slice_func.sdc $(SLICE_SETUP) \
+	  $(BAC_SLICE_BUILD)/logs/5_1_grt.log $(BAC_SLICE_BUILD)/logs/5_2_route.log flow/bac_slice/report_final.tcl -- \
+	  env REPORT_SPEF=$(BAC_SLICE_SPEF) REPORT_SDC=constraints/bac_slice_func.sdc \
+	    REPORT_GRT_LOG=$(BAC_SLICE_BUILD)/logs/5_1_grt.log REPORT_ROUTE_LOG=$(BAC_SLICE_BUILD)/logs/5_2_route.log \
+	    $(call SLICE_OPENROAD,$(BAC_SLICE_FINAL_ODB),$(BAC_SLICE_FINAL_REPORT),report_final)
+	@cat $(BAC_SLICE_FINAL_REPORT)
+
+# The congestion map of the pin channels needs the GUI's heat maps, which run
+# offscreen.
+slice-channels: slice-grt
+	@scripts/run_stage $(BAC_SLICE_CHANNEL_REPORT) $(BAC_SLICE_BUILD)/logs/5_1_channels.log \
+	  $(BAC_SLICE_GRT_ODB) $(SLICE_SETUP) flow/bac_slice/channels.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(BAC_SLICE_GRT_ODB) STAGE_OUTPUT=$(BAC_SLICE_CHANNEL_REPORT) \
+	    $(OPENROAD) -gui -no_init -threads $(FLOW_THREADS) flow/bac_slice/channels.tcl
+	@cat $(BAC_SLICE_CHANNEL_REPORT)
+
+# TIMING VIEWS AND HAND-OFF
+# Each corner is written in a session of its own.
+SLICE_TIMING_VIEW = env STAGE_INPUT=$(BAC_SLICE_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(BAC_SLICE_SPEF) $(3) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_slice/views.tcl
+SLICE_VIEW_INPUTS := $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_SPEF) constraints/bac_slice_view.sdc \
+  flow/bac_slice/open.tcl flow/bac_slice/settings.tcl flow/bac_slice/views.tcl
+slice-views: slice-final
+	@scripts/run_stage $(BAC_SLICE_LIB_SS) $(BAC_SLICE_BUILD)/logs/7_view_ss.log $(SLICE_VIEW_INPUTS) -- \
+	  $(call SLICE_TIMING_VIEW,$(BAC_SLICE_LIB_SS),SS,VIEW_LEF=$(BAC_SLICE_LEF))
+	@scripts/run_stage $(BAC_SLICE_LIB_TT) $(BAC_SLICE_BUILD)/logs/7_view_tt.log $(SLICE_VIEW_INPUTS) -- \
+	  $(call SLICE_TIMING_VIEW,$(BAC_SLICE_LIB_TT),TT)
+	@scripts/run_stage $(BAC_SLICE_LIB_FF) $(BAC_SLICE_BUILD)/logs/7_view_ff.log $(SLICE_VIEW_INPUTS) -- \
+	  $(call SLICE_TIMING_VIEW,$(BAC_SLICE_LIB_FF),FF)
+
+SLICE_HANDOFF_SDC = env STAGE_INPUT=$(BAC_SLICE_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SDC=$(2) VIEW_SPEF=$(BAC_SLICE_SPEF) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_slice/handoff_sdc.tcl
+slice-handoff: slice-views slice-gds
+	@scripts/run_stage $(BAC_SLICE_SDC_FUNC) $(BAC_SLICE_BUILD)/logs/7_sdc_func.log \
+	  $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_SPEF) $(SLICE_SETUP) constraints/bac_slice_func.sdc flow/bac_slice/handoff_sdc.tcl -- \
+	  $(call SLICE_HANDOFF_SDC,$(BAC_SLICE_SDC_FUNC),constraints/bac_slice_func.sdc)
+	@scripts/run_stage $(BAC_SLICE_SDC_SHIFT) $(BAC_SLICE_BUILD)/logs/7_sdc_shift.log \
+	  $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_SPEF) $(SLICE_SETUP) constraints/bac_slice_shift.sdc flow/bac_slice/handoff_sdc.tcl -- \
+	  $(call SLICE_HANDOFF_SDC,$(BAC_SLICE_SDC_SHIFT),constraints/bac_slice_shift.sdc)
+	@ls -l $(BAC_SLICE_GDS) $(BAC_SLICE_LEF) $(BAC_SLICE_LIB_SS) $(BAC_SLICE_LIB_TT) $(BAC_SLICE_LIB_FF) \
+	  $(BAC_SLICE_NETLIST) $(BAC_SLICE_SPEF) $(BAC_SLICE_SDC_FUNC) $(BAC_SLICE_SDC_SHIFT)
+
+# SIGN-OFF
+# A whole run takes long and reads the GDS, the final database and the
+# synthesized netlist.
+slice-signoff: slice-handoff slice-final-report
+	$(SIGNOFF) run -j $(FLOW_THREADS) signoff/bac_slice.toml --out $(BAC_SLICE_SIGNOFF)
+SIGNOFF_TARGETS += slice-signoff
+
 slice-report: slice-place-repair
 	@scripts/run_stage $(BAC_SLICE_PLACED_REPORT) $(BAC_SLICE_BUILD)/logs/3_3_report.log \
 	  $(BAC_SLICE_PLACED_ODB) flow/bac_slice/open.tcl flow/bac_slice/settings.tcl \
@@ -103,3 +229,10 @@ slice-report: slice-place-repair
 
 slice-clean:
 	rm -rf $(BAC_SLICE_BUILD)
+
+# LAYOUT PICTURE
+BAC_SLICE_IMAGE := runs/bac_slice.png
+slice-image: slice-gds
+	klayout -zz -rd gds=$(BAC_SLICE_GDS) -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(BAC_SLICE_IMAGE) -rd width=800 -r flow/bac_slice/layout_image.py
+.PHONY: slice-image

@@ -9,24 +9,27 @@ set thread_count 6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # FLOORPLAN
-# The macro row sets the width, since four pairs of 8.36 um banks around 8 um
-# channels take 98.88 um of core. The height is the least that keeps the
-# outline within 1.3:1. Edges are multiples of 0.432 um (sites and M5 tracks)
-# across and 2.16 um (rows and M4 tracks) upright, so that every copy in the
-# top lands on its grid.
+# The slice routes at about 3,590 um2 of cells, taps and macros, so 52% needs
+# a core of about 6,900 um2. The outline is the largest on the grid within
+# 1.3:1 that gives it, 95.04 x 73.44 um (1.294:1), with a core margin of five
+# sites across and two rows upright. Edges are multiples of 0.432 um (sites
+# and M5 tracks) across and 2.16 um (rows and M4 tracks) upright, so that
+# every copy in the top lands on its grid.
 set site asap7sc7p5t
-set die_width 100.224
-set die_height 77.76
-set core_margin_x 0.54
-set core_margin_y 1.08
+set die_width 95.04
+set die_height 73.44
+set core_margin_x 0.27
+set core_margin_y 0.54
 set target_utilization 52
 set aspect_limits {1.0 1.3}
 
 # MACROS
 # Eight record banks in one row under the north edge, in mirrored pairs whose
-# pin edges face each other across a shared channel.
+# pin edges face each other across a shared channel. Four pairs of 8.36 um
+# banks leave 4 x 6.9 um of the 94.5 um core for the channels, which global
+# routing showed free of overflow down to 6 um.
 set macro_orientations {MY R0}
-set pin_channel 8.0
+set pin_channel 6.85
 set macro_halo 1.0
 
 # PINS
@@ -68,3 +71,39 @@ set scan_band 5.4
 set place_density 0.50
 set routing_layers {M2 M6}
 set clock_routing_layers {M4 M6}
+
+# CLOCK TREE
+# Flops sit 250 ps behind the clk pin at SS, so that a slice and the top's own
+# sinks share one centre. The tree alone gives about 140 ps, and the rest is a
+# chain of buffers at the root. Each channel's four macro clock pins take
+# 100 fF, which a BUFx8 drives with a 130 ps slew at SS, so they get a BUFx16f
+# of their own. The branch to them leaves the root chain early enough to put
+# them 20 to 30 ps ahead of the flops. Its long wires are estimated up to
+# 12 ps off at placement, so the lead is trimmed again on the routed slice by
+# the Vt of the branch's buffers, which needs no new routing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_hub_buffer BUFx12_ASAP7_75t_L
+# Trunk sizes in both Vt, for steps of a few ps between the chain's taps.
+set macro_trunk_buffers {}
+foreach size {2 3 4 5 6f 8 10 12} {
+  foreach flavour {L R} {
+    lappend macro_trunk_buffers BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+set flop_latency 250
+set macro_lead {20 30}
+
+# TIMING REPAIR
+# The platform's HB delay cells are barred with the rest of *xp*, and are let
+# back in for hold repair only.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+
+# ROUTING
+# Global routing keeps a quarter of every layer's tracks back for the
+# detailed router, as the platform does.
+set routing_adjustment 0.25
+set antenna_rounds 3

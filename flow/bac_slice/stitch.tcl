@@ -36,17 +36,21 @@ proc stitch_scan_chains {} {
       set driver [[$inst findITerm QN] getNet]
     }
 
-    # The old driver of a scan output is a tie cell, or the previous end of the chain.
+    # The old driver of a scan output is a tie cell, perhaps behind a buffer,
+    # or the previous end of the chain. A tie and its buffers are removed, or
+    # the netlist would keep a second driver on a net of the port's name.
     set port [$block findBTerm [lindex $scan_out_ports $chain]]
     set old [$port getNet]
     $port disconnect
     $port connect $driver
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+      set cell [[lindex [$old getITerms] 0] getInst]
+      set master [[$cell getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} break
+      set input [expr {[string match BUF* $master] ? [[$cell findITerm A] getNet] : "NULL"}]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $old
+      set old $input
     }
     lappend lengths [expr {$last - $first + 1}]
   }

@@ -48,42 +48,84 @@ add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
 
 # FEED POINTS
-# The bump map for the drop analysis stands in the sign-off configuration. Every
-# point must lie on an M9 strap of its own net, and no spot of the core may be
-# farther than half a 40 um lattice diagonal from a feed point of each rail.
+# Bumps stand on a 40 um lattice for each rail, VSS offset by 20 um both ways,
+# centred on the core, and each feeds an M9 strap of its net at three points
+# 6 um apart under its 16 um pad. The lattice follows the die, which
+# follows the slice outline, so the map is derived here from the built straps
+# and must equal the one in the sign-off configuration. With BUMP_UPDATE set,
+# the configuration's map is rewritten instead.
 set block [ord::get_db_block]
-set file [open signoff/bac_top.toml]
-set text [read $file]
-close $file
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+set straps {}
+foreach net {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      lappend centres [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+    }
+  }
+  if {![llength $centres]} {
+    error "power grid: $net has no M9 straps"
+  }
+  dict set straps $net [lsort -real -unique $centres]
+}
+
+# Rows every 40 um, centred on the core for VDD, each kept while a point of
+# its pad lies inside the core.
+proc lattice {low high offset} {
+  set base [expr {$low + fmod($high - $low, 40.0) / 2 + $offset}]
+  set values {}
+  for {set value [expr {$base - 40.0}]} {$value <= $high + 6.0} {set value [expr {$value + 40.0}]} {
+    if {$value >= $low - 6.0} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# Columns take every other strap of the net, on the parity that leaves the
+# smaller gap at the core's edges, and the outermost strap as well where the
+# gap is still over 20 um.
 set feeds {}
-foreach {all net body} [regexp -all -inline {sources\.(\w+) = \[((?:[^\n]|\n[^\]])*)\n\]} $text] {
-  foreach {point layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $body] {
-    set on_strap 0
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
-        set px [ord::microns_to_dbu $x]
-        set py [ord::microns_to_dbu $y]
-        if {$px >= [$wire xMin] && $px <= [$wire xMax] && $py >= [$wire yMin] && $py <= [$wire yMax]} {
-          set on_strap 1
+foreach net {VDD VSS} offset {0.0 20.0} {
+  set all [dict get $straps $net]
+  set best {}
+  foreach parity {0 1} {
+    set columns [lmap {first second} [lrange $all $parity end] {set first}]
+    set gap [expr {max([lindex $columns 0] - $core_left, $core_right - [lindex $columns end])}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $columns]
+    }
+  }
+  set columns [lindex $best 1]
+  if {[lindex $columns 0] - $core_left > 20.0} {
+    set columns [linsert $columns 0 [lindex $all 0]]
+  }
+  if {$core_right - [lindex $columns end] > 20.0} {
+    lappend columns [lindex $all end]
+  }
+  foreach column $columns {
+    foreach row [lattice $core_bottom $core_top $offset] {
+      foreach y [list [expr {$row - 6}] $row [expr {$row + 6}]] {
+        if {$y >= $core_bottom && $y <= $core_top} {
+          dict lappend feeds $net [list [format %.2f $column] [format %.1f $y]]
         }
       }
     }
-    if {!$on_strap} {
-      error "power grid: feed point $net ($x, $y) is not on a $layer strap of $net"
-    }
-    dict lappend feeds $net [list $x $y]
   }
 }
-foreach net {VDD VSS} {
-  if {![dict exists $feeds $net]} {
-    error "power grid: the sign-off configuration has no feed points for $net"
-  }
-}
-set core [$block getCoreArea]
+
+# Every spot of the core lies within half a 40 um lattice diagonal of a feed
+# point of each rail.
 set reach [expr {40.0 / sqrt(2.0)}]
-for {set x [ord::dbu_to_microns [$core xMin]]} {$x <= [ord::dbu_to_microns [$core xMax]]} {set x [expr {$x + 5.0}]} {
-  for {set y [ord::dbu_to_microns [$core yMin]]} {$y <= [ord::dbu_to_microns [$core yMax]]} {set y [expr {$y + 5.0}]} {
+for {set x $core_left} {$x <= $core_right} {set x [expr {$x + 5.0}]} {
+  for {set y $core_bottom} {$y <= $core_top} {set y [expr {$y + 5.0}]} {
     dict for {net points} $feeds {
       set nearest 1e9
       foreach point $points {
@@ -94,6 +136,34 @@ for {set x [ord::dbu_to_microns [$core xMin]]} {$x <= [ord::dbu_to_microns [$cor
         error [format "power grid: (%.1f, %.1f) is %.1f um from the nearest %s feed point" $x $y $nearest $net]
       }
     }
+  }
+}
+
+# The configuration's map, five points a line.
+set section ""
+foreach net {VDD VSS} {
+  set entries [lmap point [dict get $feeds $net] {format {["M9", %s, %s]} {*}$point}]
+  append section "sources.$net = \[\n"
+  for {set first 0} {$first < [llength $entries]} {incr first 5} {
+    append section "  [join [lrange $entries $first [expr {$first + 4}]] {, }],\n"
+  }
+  append section "\]\n"
+}
+set file [open signoff/bac_top.toml]
+set text [read $file]
+close $file
+if {![regexp -indices {sources\.VDD = \[.*?\n\]\nsources\.VSS = \[.*?\n\]\n} $text range]} {
+  error "power grid: no sources.VDD and sources.VSS lists in signoff/bac_top.toml"
+}
+set written [string range $text {*}$range]
+if {$written ne $section} {
+  if {[info exists ::env(BUMP_UPDATE)]} {
+    set file [open signoff/bac_top.toml w]
+    puts -nonewline $file [string replace $text {*}$range $section]
+    close $file
+    puts "power grid: bump map in signoff/bac_top.toml rewritten"
+  } else {
+    error "power grid: the bump map in signoff/bac_top.toml does not match the die; make top-bumps rewrites it"
   }
 }
 puts "power grid: [llength [dict get $feeds VDD]] VDD and [llength [dict get $feeds VSS]] VSS feed points on their M9 straps"

@@ -11,20 +11,45 @@ BAC_TOP_GLOBAL_ODB := $(BAC_TOP_BUILD)/3_2_global_place.odb
 BAC_TOP_PLACED_ODB := $(BAC_TOP_BUILD)/3_3_place_repair.odb
 BAC_TOP_PLACED_REPORT := $(BAC_TOP_BUILD)/reports/3_3_placed.txt
 BAC_TOP_SHIFT_REPORT := $(BAC_TOP_BUILD)/reports/3_3_shift.txt
+BAC_TOP_CTS_ODB := $(BAC_TOP_BUILD)/4_1_cts.odb
+BAC_TOP_GRT_ODB := $(BAC_TOP_BUILD)/5_1_grt.odb
+BAC_TOP_ROUTE_ODB := $(BAC_TOP_BUILD)/5_2_route.odb
+BAC_TOP_FILL_ODB := $(BAC_TOP_BUILD)/5_3_fill.odb
+BAC_TOP_FINAL_ODB := $(BAC_TOP_BUILD)/6_final.odb
+BAC_TOP_GDS := $(BAC_TOP_BUILD)/6_final.gds
+BAC_TOP_NETLIST := $(BAC_TOP_BUILD)/6_final.v
+BAC_TOP_DEF := $(BAC_TOP_BUILD)/6_final.def
+BAC_TOP_SPEF := $(BAC_TOP_BUILD)/6_final.spef
+BAC_TOP_CONGESTION_REPORT := $(BAC_TOP_BUILD)/reports/5_1_congestion.txt
+BAC_TOP_FINAL_REPORT := $(BAC_TOP_BUILD)/reports/6_final.txt
+BAC_TOP_FLAT_REPORT := $(BAC_TOP_BUILD)/reports/flat_timing
+BAC_TOP_SIGNOFF := $(BAC_TOP_BUILD)/signoff_full
 
 # RTL
 # The top's sources are the design file's list, slice RTL included.
 TOP_RTL ?= $(shell $(PYTHON) scripts/design_files designs/bac_top.json)
 
 # SLICE VIEWS
-# Until the slice is routed, the top is built on an abstract and timing models
-# written here from the slice's placed database, with ideal clocks like the
-# top's own placement. The routed slice's views replace them by name.
-TOP_SLICE_SOURCE ?= build/bac_slice/3_3_place_repair.odb
+# The top is built on the routed slice's hand-off views. With
+# TOP_SLICE_VIEWS_FROM=cts it is built instead on an abstract and timing
+# models written here from the slice's clock-tree database, with its tree
+# propagated, so that the top can go ahead while the slice is being routed.
+TOP_SLICE_VIEWS_FROM ?= routed
 TOP_SLICE_VIEWS := $(BAC_TOP_BUILD)/slice_views
-TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/bac_slice.lef
-TOP_SLICE_LIB_SS ?= $(TOP_SLICE_VIEWS)/bac_slice_ss.lib
-TOP_SLICE_LIB_FF ?= $(TOP_SLICE_VIEWS)/bac_slice_ff.lib
+ifeq ($(TOP_SLICE_VIEWS_FROM),routed)
+TOP_SLICE_LEF := $(BAC_SLICE_LEF)
+TOP_SLICE_LIB_SS := $(BAC_SLICE_LIB_SS)
+TOP_SLICE_LIB_TT := $(BAC_SLICE_LIB_TT)
+TOP_SLICE_LIB_FF := $(BAC_SLICE_LIB_FF)
+TOP_SLICE_DEPS := slice-views
+else
+TOP_SLICE_SOURCE ?= $(BAC_SLICE_CTS_ODB)
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/bac_slice.lef
+TOP_SLICE_LIB_SS := $(TOP_SLICE_VIEWS)/bac_slice_ss.lib
+TOP_SLICE_LIB_TT := $(TOP_SLICE_VIEWS)/bac_slice_tt.lib
+TOP_SLICE_LIB_FF := $(TOP_SLICE_VIEWS)/bac_slice_ff.lib
+TOP_SLICE_DEPS := top-slice-views
+endif
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, and the platform's DONT_USE_CELLS is replaced
@@ -46,12 +71,12 @@ TOP_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) SLICE_LEF=$(TOP_SLICE_LEF)
   SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/$(3).tcl
 
-TOP_SLICE_DEPS := $(if $(filter $(TOP_SLICE_VIEWS)/%,$(TOP_SLICE_LEF)),top-slice-views)
 SLICE_VIEW = env STAGE_INPUT=$(TOP_SLICE_SOURCE) STAGE_OUTPUT=$(1) VIEW_CORNER=$(2) VIEW_LEF=$(3) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/slice_views.tcl
 
 .PHONY: top-slice-views top-synth top-floorplan top-macros top-pins top-pdn top-taps \
-  top-scan top-global-place top-place-repair top-report top-clean
+  top-bumps top-scan top-global-place top-place-repair top-report top-cts top-grt top-congestion top-route \
+  top-fill top-final top-gds top-final-report top-flat-timing top-signoff top-clean
 
 top-synth:
 	@if [ -z "$(strip $(TOP_RTL))" ]; then echo "top-synth: no RTL sources for bac_top"; exit 1; fi
@@ -92,6 +117,13 @@ top-pdn: top-pins
 	  $(BAC_TOP_PIN_ODB) $(TOP_SETUP) flow/bac_top/pdn.tcl signoff/bac_top.toml -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_PIN_ODB),$(BAC_TOP_PDN_ODB),pdn)
 
+# Rewrites the bump map in the sign-off configuration after the die has moved.
+top-bumps: top-pins
+	@env BUMP_UPDATE=1 $(call TOP_OPENROAD,$(BAC_TOP_PIN_ODB),$(BAC_TOP_BUILD)/bumps.odb,pdn) > $(BAC_TOP_BUILD)/logs/2_4_bumps.log 2>&1 \
+	  || { tail -n 20 $(BAC_TOP_BUILD)/logs/2_4_bumps.log; exit 1; }
+	@grep "power grid:" $(BAC_TOP_BUILD)/logs/2_4_bumps.log
+	@rm -f $(BAC_TOP_BUILD)/bumps.odb
+
 top-taps: top-pdn
 	@scripts/run_stage $(BAC_TOP_TAP_ODB) $(BAC_TOP_BUILD)/logs/2_5_tap.log \
 	  $(BAC_TOP_PDN_ODB) $(TOP_SETUP) flow/bac_top/tap.tcl -- \
@@ -123,6 +155,98 @@ top-report: top-place-repair
 	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) constraints/bac_top_shift.sdc flow/bac_top/report_shift.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_PLACED_ODB),$(BAC_TOP_SHIFT_REPORT),report_shift)
 	@cat $(BAC_TOP_PLACED_REPORT) $(BAC_TOP_SHIFT_REPORT)
+
+# CLOCK TREE AND ROUTING STAGES
+# From the tree on, the stages read the flow's SDC, which leaves scan enable
+# free so that shift paths get hold repair with the rest.
+TOP_ROUTED_SETUP := $(TOP_SETUP) flow/bac_top/constraints.sdc flow/bac_top/checks.tcl
+TOP_REPORTS = STAGE_REPORTS=$(BAC_TOP_BUILD)/reports
+
+top-cts: top-place-repair
+	@scripts/run_stage $(BAC_TOP_CTS_ODB) $(BAC_TOP_BUILD)/logs/4_1_cts.log \
+	  $(BAC_TOP_PLACED_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/cts.tcl -- \
+	  $(call TOP_OPENROAD,$(BAC_TOP_PLACED_ODB),$(BAC_TOP_CTS_ODB),cts)
+
+top-grt: top-cts
+	@mkdir -p $(BAC_TOP_BUILD)/reports
+	@scripts/run_stage $(BAC_TOP_GRT_ODB) $(BAC_TOP_BUILD)/logs/5_1_grt.log \
+	  $(BAC_TOP_CTS_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/global_route.tcl -- \
+	  env $(TOP_REPORTS) $(call TOP_OPENROAD,$(BAC_TOP_CTS_ODB),$(BAC_TOP_GRT_ODB),global_route)
+
+# The congestion map of the spine and the vertical channel needs the GUI's
+# heat maps, which run offscreen.
+top-congestion: top-grt
+	@scripts/run_stage $(BAC_TOP_CONGESTION_REPORT) $(BAC_TOP_BUILD)/logs/5_1_congestion.log \
+	  $(BAC_TOP_GRT_ODB) $(TOP_SETUP) flow/bac_top/congestion.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(BAC_TOP_GRT_ODB) STAGE_OUTPUT=$(BAC_TOP_CONGESTION_REPORT) \
+	    SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+	    $(OPENROAD) -gui -no_init -threads $(FLOW_THREADS) flow/bac_top/congestion.tcl
+	@cat $(BAC_TOP_CONGESTION_REPORT)
+
+top-route: top-congestion
+	@scripts/run_stage $(BAC_TOP_ROUTE_ODB) $(BAC_TOP_BUILD)/logs/5_2_route.log \
+	  $(BAC_TOP_GRT_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/detail_route.tcl -- \
+	  env $(TOP_REPORTS) $(call TOP_OPENROAD,$(BAC_TOP_GRT_ODB),$(BAC_TOP_ROUTE_ODB),detail_route)
+
+top-fill: top-route
+	@scripts/run_stage $(BAC_TOP_FILL_ODB) $(BAC_TOP_BUILD)/logs/5_3_fill.log \
+	  $(BAC_TOP_ROUTE_ODB) $(TOP_SETUP) flow/bac_top/fill.tcl -- \
+	  $(call TOP_OPENROAD,$(BAC_TOP_ROUTE_ODB),$(BAC_TOP_FILL_ODB),fill)
+
+# FINAL DATABASE, NETLIST, DEF, SPEF AND GDS
+top-final: top-fill
+	@scripts/run_stage $(BAC_TOP_FINAL_ODB) $(BAC_TOP_BUILD)/logs/6_final.log \
+	  $(BAC_TOP_FILL_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/final.tcl -- \
+	  $(call TOP_OPENROAD,$(BAC_TOP_FILL_ODB),$(BAC_TOP_FINAL_ODB),final)
+
+# The slices' own GDS is merged in by name, and the configuration banks have
+# no GDS and stay empty cells.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_KLAYOUT_TECH := $(BAC_TOP_BUILD)/klayout/bac_top.lyt
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeram7_128x64.lef $(TOP_SLICE_LEF)
+TOP_CELL_GDS := $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+top-gds: top-final
+	@scripts/run_stage $(BAC_TOP_GDS) $(BAC_TOP_BUILD)/logs/6_gds.log \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_DEF) $(TOP_LEFS) $(TOP_CELL_GDS) $(BAC_SLICE_GDS) -- \
+	  sh -c 'mkdir -p $(dir $(TOP_KLAYOUT_TECH)) && \
+	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	      --output $(TOP_KLAYOUT_TECH) --lef-files $(TOP_LEFS) --reference-dir $(BAC_TOP_BUILD) && \
+	    GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=bac_top -rd in_def=$(BAC_TOP_DEF) \
+	      -rd in_files="$(TOP_CELL_GDS) $(BAC_SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BAC_TOP_GDS) \
+	      -rd tech_file=$(TOP_KLAYOUT_TECH) -r $(FLOW_HOME)/util/def2stream.py'
+
+top-final-report: top-gds
+	@scripts/run_stage $(BAC_TOP_FINAL_REPORT) $(BAC_TOP_BUILD)/logs/6_report.log \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) flow/bac_top/report_final.tcl \
+	  $(BAC_TOP_BUILD)/logs/5_1_grt.log $(BAC_TOP_BUILD)/logs/5_2_route.log -- \
+	  env REPORT_SPEF=$(BAC_TOP_SPEF) REPORT_GRT_LOG=$(BAC_TOP_BUILD)/logs/5_1_grt.log \
+	    REPORT_ROUTE_LOG=$(BAC_TOP_BUILD)/logs/5_2_route.log \
+	    $(call TOP_OPENROAD,$(BAC_TOP_FINAL_ODB),$(BAC_TOP_FINAL_REPORT),report_final)
+	@cat $(BAC_TOP_FINAL_REPORT)
+
+# FLAT TIMING
+# Both levels' final netlists and SPEF in sta, one session a mode, each with
+# the slow and the fast corner.
+TOP_FLAT_INPUTS := $(BAC_TOP_NETLIST) $(BAC_TOP_SPEF) $(BAC_SLICE_NETLIST) $(BAC_SLICE_SPEF) \
+  scripts/flat_timing.tcl flow/bac_top/settings.tcl
+TOP_FLAT = env FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUTPUT=$(BAC_TOP_FLAT_REPORT)_$(1).txt \
+  FLAT_TOP_NETLIST=$(BAC_TOP_NETLIST) FLAT_TOP_SPEF=$(BAC_TOP_SPEF) \
+  FLAT_SLICE_NETLIST=$(BAC_SLICE_NETLIST) FLAT_SLICE_SPEF=$(BAC_SLICE_SPEF) \
+  sta -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
+top-flat-timing:
+	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_func.txt $(BAC_TOP_BUILD)/logs/7_flat_func.log \
+	  $(TOP_FLAT_INPUTS) constraints/bac_top_func.sdc -- $(call TOP_FLAT,func,constraints/bac_top_func.sdc)
+	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_shift.txt $(BAC_TOP_BUILD)/logs/7_flat_shift.log \
+	  $(TOP_FLAT_INPUTS) constraints/bac_top_shift.sdc -- $(call TOP_FLAT,shift,constraints/bac_top_shift.sdc)
+	@cat $(BAC_TOP_FLAT_REPORT)_func.txt $(BAC_TOP_FLAT_REPORT)_shift.txt
+
+# SIGN-OFF
+# The top's levels check needs the slice's own whole run first.
+top-signoff: top-final-report
+	$(SIGNOFF) run -j $(FLOW_THREADS) signoff/bac_top.toml --out $(BAC_TOP_SIGNOFF)
+SIGNOFF_TARGETS += top-signoff top-flat-timing
 
 top-clean:
 	rm -rf $(BAC_TOP_BUILD)

@@ -72,3 +72,45 @@ set place_density 0.55
 set setup_margin 40
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# CLOCK TREE
+# A root buffer beside the clk pin feeds the eight gates and the buffer of the
+# free branch. The top's own sinks and the slices' flops share one centre at
+# 460 ps at SS. The slice adds about 250 ps behind its clk pin, so the four
+# slice pins are brought to 210 ps by repeater chains, the near slices with
+# more delay. The configuration banks' clock pins lead the flops by 20 ps for
+# hold at their inputs.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_drive_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set gate_reach 15.0
+set top_latency 460
+set slice_pin_latency 210
+set slice_pin_spread 10
+set bank_lead 20
+set repeater_distance 40.0
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set leaf_tolerance 10.0
+set leaf_step 15.0
+# Trimming sizes for the last buffer of each chain, a few ps apart.
+set trim_buffers {}
+foreach size {2 3 4 5 6f 8 10 12} {
+  foreach flavour {L R} {
+    lappend trim_buffers BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+
+# TIMING REPAIR
+# The platform's HB delay cells are barred with the rest of *xp*, and are let
+# back in for hold repair only.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+set route_setup_margin 10
+
+# ROUTING
+# Global routing keeps a quarter of every layer's tracks back for the
+# detailed router, as the platform does.
+set routing_adjustment 0.25
+set antenna_rounds 3
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -15,7 +15,9 @@ read_db $::env(STAGE_INPUT)
 # CONSTRAINTS
 # The clock port gets no driving cell, which write_timing_model would count
 # into every arc. The outputs see the load that the slice's own budget assumes.
+# The slice's tree is propagated, so that its insertion delay is in the arcs.
 create_clock -name clk -period 889 [get_ports clk]
+set_propagated_clock [get_clocks clk]
 set_load 12 [all_outputs]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

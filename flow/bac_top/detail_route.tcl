@@ -1,0 +1,31 @@
+source flow/bac_top/open.tcl
+read_db $::env(STAGE_INPUT)
+read_libraries
+set ::clock_tree_built 1
+read_constraints flow/bac_top/constraints.sdc
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+set route_arguments [list -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] \
+  -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+# Each repair round needs another detailed route for the diodes' nets.
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations, antenna rounds $round"
+if {![design_is_routed]} {
+  error "detailed route: nets are left unrouted"
+}
+report_design_area
+write_db $::env(STAGE_OUTPUT)
+if {$violations > 0} {
+  file rename -force $::env(STAGE_OUTPUT) $::env(STAGE_OUTPUT).violations
+  error "detailed route: $violations violations remain, see $::env(STAGE_REPORTS)/5_2_route_drc.rpt"
+}

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Writes simulation models for the netlists' LVT and SLVT cells.
+
+The platform ships Verilog models of its RVT cells only. Every other flavour
+gets a wrapper around the RVT model of the same function, which is read from
+the platform at run time.
+"""
+import argparse
+import os
+import pathlib
+import re
+import sys
+
+FLAVOURS = ("L", "SL", "R")
+MODEL_FILES = (
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "empty.v",
+)
+CELL = re.compile(r"^\s*(\\?[A-Za-z0-9_]+_ASAP7_75t_(?:L|SL|R))\s+\S+\s*\(", re.MULTILINE)
+HEADER = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.MULTILINE)
+DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.MULTILINE)
+
+
+def platform_models():
+    folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
+    files = [folder / name for name in MODEL_FILES]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        sys.exit(f"cell models: missing {', '.join(missing)}")
+    return files
+
+
+def read_ports(files):
+    ports = {}
+    for path in files:
+        text = path.read_text()
+        for match in HEADER.finditer(text):
+            name = match.group(1)
+            body = text[match.end():text.find("endmodule", match.end())]
+            directions = {}
+            for declaration in DIRECTION.finditer(body):
+                for port in declaration.group(2).split(","):
+                    directions[port.strip()] = declaration.group(1)
+            order = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
+            ports[name] = [(port, directions[port]) for port in order]
+    return ports
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--list", help="file that receives the model files, one a line")
+    parser.add_argument("netlists", nargs="+")
+    arguments = parser.parse_args()
+
+    files = platform_models()
+    ports = read_ports(files)
+
+    used = set()
+    for netlist in arguments.netlists:
+        used.update(name.lstrip("\\") for name in CELL.findall(pathlib.Path(netlist).read_text()))
+
+    # WRAPPERS
+    lines = ["`timescale 1ns/10ps"]
+    missing = []
+    for cell in sorted(used):
+        base, flavour = re.match(r"(.+)_ASAP7_75t_(L|SL|R)$", cell).groups()
+        model = f"{base}_ASAP7_75t_R"
+        if model not in ports:
+            missing.append(cell)
+            continue
+        if flavour == "R":
+            continue
+        names = [port for port, _ in ports[model]]
+        lines.append(f"module {cell} ({', '.join(names)});")
+        for port, direction in ports[model]:
+            lines.append(f"  {direction} {port};")
+        connections = ", ".join(f".{port}({port})" for port in names)
+        lines.append(f"  {model} base ({connections});")
+        lines.append("endmodule")
+    if missing:
+        sys.exit(f"cell models: no platform model for {', '.join(missing)}")
+
+    output = pathlib.Path(arguments.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text("\n".join(lines) + "\n")
+    if arguments.list:
+        pathlib.Path(arguments.list).write_text("".join(f"{path}\n" for path in files) + f"{output.resolve()}\n")
+    print(f"cell models: {len(used)} cell types, {len(lines) and sum(1 for line in lines if line.startswith('module'))} wrappers")
+
+
+if __name__ == "__main__":
+    main()

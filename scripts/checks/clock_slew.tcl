@@ -1,0 +1,99 @@
+source scripts/checks/common.tcl
+
+set corner $::env(CHECK_CORNER)
+set level $::env(CHECK_LEVEL)
+
+# CLOCK PATH LIMITS
+# Each mode's SDC is read as text, with every file that it sources, and
+# every set_max_transition in it is parsed. Only -clock_path limits count.
+proc sdc_statements {path} {
+  if {![file isfile $path]} {
+    verdict sdc 0 "$path does not exist"
+    finish_check
+  }
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set statements [list [list $path ""]]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^source\s+(\S+)} $line -> sourced]} {
+      set statements [concat $statements [sdc_statements $sourced]]
+    } elseif {[string match "set_max_transition*" $line]} {
+      lappend statements [list $path $line]
+    }
+  }
+  return $statements
+}
+
+set sdc $::env(CHECK_SDC)
+set mode [file rootname [file tail $sdc]]
+set limits {}
+set files {}
+foreach statement [sdc_statements $sdc] {
+  lassign $statement file line
+  if {$line eq ""} {
+    lappend files $file
+    continue
+  }
+  set value ""
+  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[string is double -strict $word]} {
+      set value $word
+      break
+    }
+  }
+  if {$value eq ""} {
+    verdict sdc 0 "$file: no limit read from: $line"
+    finish_check
+  }
+  if {[string first "-clock_path" $line] >= 0} {
+    lappend limits $value
+    puts "clock path limit in $file: $line"
+  }
+}
+if {[llength $limits] == 0} {
+  verdict clock_slew/$mode/$corner 1 "no clock path limit in [join [lsort -unique $files] {, }], so there is nothing to measure"
+  finish_check
+}
+set limit [tcl::mathfunc::min {*}$limits]
+
+# SLEW OF THE CLOCK TREE
+# Every pin of the clock network is read: buffers, gates, muxes and the
+# clock pins of flops and memories.
+if {$level eq "bac_top"} {
+  read_flat_design $corner
+} else {
+  set netlist [input_file CHECK_SLICE_NETLIST]
+  set spef [input_file CHECK_SLICE_SPEF]
+  read_corner_libraries $corner
+  read_verilog $netlist
+  link_design bac_slice
+  read_spef $spef
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+report_clock_latency -clocks [all_clocks]
+set count 0
+set over {}
+set worst 0.0
+foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+  if {![sta::is_clock $pin]} continue
+  incr count
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $limit} {
+    lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+  }
+}
+if {$count == 0} {
+  verdict clock_slew/$mode/$corner 0 "no clock network pins found"
+} else {
+  verdict clock_slew/$mode/$corner [expr {[llength $over] == 0}] \
+    [format "%d clock pins, worst %.1f ps at %s, limit %s ps, %d over: %s" \
+       $count $worst $worst_pin $limit [llength $over] [lrange $over 0 4]]
+}
+finish_check
