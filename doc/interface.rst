@@ -19,7 +19,7 @@ Conventions
 * A queue ID is 12 bits. Its slice is ``queue[11:10]``, its bank ``queue[2:0]``
   and its row ``queue[9:3]``.
 * Lengths and occupancies count 256-byte cells.
-* ``NUM_CLASSES`` is a parameter of ``bac_top`` (4 to 12, default 8).
+* ``NUM_CLASSES`` is a parameter of ``bac_top`` (4 to 12, default 4, as set by the first synthesis).
 * Ticks count time. One tick is ``2**TICK_SHIFT`` cycles (register ``CONTROL``).
 
 Ports of ``bac_top``

@@ -42,8 +42,11 @@ to all ones because every write is a whole record.
 
 The sizing parameter is ``NUM_CLASSES`` (4 to 12, planned 8). It sets the
 per-class pool counters, free-space and age-limit selects and statistics
-counters, and the slice does not depend on it. The first synthesis sets its
-value to the one that brings the top's own logic nearest 16,000 cells.
+counters, and the slice does not depend on it. The first synthesis set it to
+4, the value that brings the top's own logic nearest 16,000 cells. Even then the
+top synthesizes to 23,417 cells and the slice to about 8,400, so both
+levels are far from their planned sizes (run record *First synthesis: cell
+counts and NUM_CLASSES*). Neither level is padded or cut.
 
 Units
 -----

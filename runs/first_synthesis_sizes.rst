@@ -20,7 +20,7 @@ the planned size with the project's synthesis through OpenROAD-flow-scripts:
    * - ``bac_top``
      - 4
      - 18,932
-     - see below
+     - 23,417
      - 3,379
    * - ``bac_top``
      - 8

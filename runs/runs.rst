@@ -100,6 +100,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 3593 (52.5%)
+   * - :doc:`slice_10_first_signoff`
+     - ``bac_slice``
+     - whole sign-off, ir and record failed
+     - +6.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3590 (52.5%)
    * - :doc:`top_01_first_placement`
      - ``bac_top``
      - placement repair

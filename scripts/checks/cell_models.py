@@ -87,7 +87,9 @@ def main():
 
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text("\n".join(lines) + "\n")
+    text = "\n".join(lines) + "\n"
+    if not output.is_file() or output.read_text() != text:
+        output.write_text(text)
     if arguments.list:
         pathlib.Path(arguments.list).write_text("".join(f"{path}\n" for path in files) + f"{output.resolve()}\n")
     print(f"cell models: {len(used)} cell types, {len(lines) and sum(1 for line in lines if line.startswith('module'))} wrappers")

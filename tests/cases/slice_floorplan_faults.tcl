@@ -38,3 +38,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# CHANNEL NARROWED
+set bank [$block findInst u_bank1.u_macro]
+lassign [$bank getOrigin] origin_x origin_y
+$bank setPlacementStatus PLACED
+$bank setOrigin [expr {$origin_x - 480}] $origin_y
+$bank setPlacementStatus LOCKED
