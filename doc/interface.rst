@@ -177,7 +177,11 @@ request's queue ID.
 An enqueue accepted in cycle *t* whose lane was empty and whose slice was free
 leaves its decision in cycle *t* + 11. With contention it waits in its lane
 first. Each slice serves the lanes in round-robin order, so a lane whose head
-waits for a slice issues within four of that slice's issue cycles. It never leaves later than cycle *t* + 12 when the lane was empty and no
+waits for a slice issues within four of that slice's issue cycles. The lane
+that each slice serves first after reset is free. A sweep slot is a cycle of
+the slice request bus, so an uncontended enqueue accepted in cycle *t* leaves
+in cycle *t* + 12 when cycle *t* + 4 is a sweep slot, and in *t* + 11
+otherwise. It never leaves later than cycle *t* + 12 when the lane was empty and no
 other lane, dequeue hold, register access or sweep slot competed for its
 slice.
 

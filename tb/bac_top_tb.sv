@@ -193,7 +193,6 @@ module bac_top_tb;
   int        latency_low;
   int        latency_high;
   int        timed_count;
-  bit        exact_timing;
   int        slot_delays;
   int        spills_on[4];
   int        lane_decisions[4];
@@ -509,10 +508,7 @@ module bac_top_tb;
         expected = sweep_slot_at(accepted + 4) ? 12 : 11;
         if (expected == 12)
           slot_delays++;
-        if (exact_timing)
-          check(cycle - accepted == expected, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles, not %0d", queue, i, cycle - accepted, expected));
-        else
-          check(cycle - accepted <= 12, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles", queue, i, cycle - accepted));
+        check(cycle - accepted == expected, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles, not %0d", queue, i, cycle - accepted, expected));
       end
       if (action == ONCHIP || action == SPILL) begin
         packet.length = length;
@@ -1168,7 +1164,6 @@ module bac_top_tb;
     latency_low = 1000;
     latency_high = 0;
     timed_count = 0;
-    exact_timing = 0;
     slot_delays = 0;
     reg_plan.delete();
     reg_busy = 0;

@@ -77,7 +77,6 @@
     quiet(20);
 
     // SINGLE REQUESTS
-    exact_timing = 1;
     for (int n = 0; n < 160; n++) begin
       lane = pick(0, 3);
       enqueue(lane, pick(0, NUM_QUEUES - 1), pick(0, 63), 0, 1);
