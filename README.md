@@ -21,6 +21,7 @@ Runs that decided something are recorded in `runs/`.
 
 Figures below come from the runs named beside them, recorded in `runs/`, and
 built from the files of commit bd0995f unless the run record says otherwise.
+Bench, coverage and mutant figures come from commit dff9a97.
 Every timing and power figure rests on the abstract SRAM views (one typical
 timing view) and is an estimate.
 
@@ -62,6 +63,8 @@ Not signed off. Neither level has a SIGNOFF PASS yet.
 | Decisions per cycle | at least 1.5 | 2.429 | bench test=workload |
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
+| Coverage | 90% of lines and branches | top 100% / 98.98%, slice 100% / 100% | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 28 of 30, 19 of 20 | signoff mutants |
 
 ## Building and testing
 
