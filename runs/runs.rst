@@ -109,6 +109,42 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 3590 (52.5%)
+   * - :doc:`slice_11_trim_setup_miss`
+     - ``bac_slice``
+     - GDS, setup missed
+     - -26.2
+     - -53.9
+     - +9.1
+     - 0
+     - 0
+     - 3590 (52.5%)
+   * - :doc:`slice_12_patches_lost`
+     - ``bac_slice``
+     - whole sign-off, routing and DRC failed
+     - +9.7
+     - 0
+     - +9.2
+     - 0
+     - 8145 (patches lost)
+     - 3589 (52.5%)
+   * - :doc:`slice_13_signoff_pass`
+     - ``bac_slice``
+     - whole sign-off, PASS
+     - +9.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3589 (52.5%)
+   * - :doc:`slice_14_macro_clock_slew`
+     - ``bac_slice``
+     - whole sign-off, PASS
+     - +8.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 3590 (52.5%)
    * - :doc:`top_01_first_placement`
      - ``bac_top``
      - placement repair

@@ -7,11 +7,7 @@ read_constraints flow/bac_slice/constraints.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(STAGE_OUTPUT).spef
-read_spef -corner ss $::env(STAGE_OUTPUT).spef
+read_spef -corner ss $::env(STAGE_SPEF)
 
 proc macro_leads {} {
   global macro_clock_pins

@@ -21,7 +21,6 @@ set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macr
 if {[llength $macro_clock_pins] != 16} {
   error "clock tree: expected 16 macro clock pins, found [llength $macro_clock_pins]"
 }
-set clock_net [[$block findBTerm clk] getNet]
 foreach pin $macro_clock_pins {
   [sta::sta_to_db_pin $pin] disconnect
 }
@@ -236,7 +235,7 @@ detailed_placement
 read_constraints flow/bac_slice/constraints.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 
 # HOLD REPAIR

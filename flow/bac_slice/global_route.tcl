@@ -20,7 +20,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -44,6 +44,13 @@ foreach corner {ss ff} {
     skew_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]]
 }
 
+# The macro clock pins are no flops, so sign-off leaves their slew out.
+set slews {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro_master"] -filter "is_clock==1"] {
+  lappend slews [get_property $pin slew_max_rise]
+}
+lappend clock_figures macro_clock_slew_ss_ps [format %.1f [tcl::mathfunc::max {*}$slews]]
+
 # AREAS
 # Fillers are no cells. Hold buffers are those that repair inserted for hold.
 set core [$block getCoreArea]

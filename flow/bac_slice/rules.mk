@@ -140,16 +140,21 @@ slice-fill: slice-route
 	  $(BAC_SLICE_ROUTE_ODB) $(SLICE_SETUP) flow/bac_slice/fill.tcl -- \
 	  $(call SLICE_OPENROAD,$(BAC_SLICE_ROUTE_ODB),$(BAC_SLICE_FILL_ODB),fill)
 
+SLICE_EXTRACT = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_slice/extract.tcl
 slice-clock-trim: slice-fill
 	@scripts/run_stage $(BAC_SLICE_TRIM_ODB) $(BAC_SLICE_BUILD)/logs/5_4_clock_trim.log \
-	  $(BAC_SLICE_FILL_ODB) $(SLICE_SETUP) flow/bac_slice/checks.tcl flow/bac_slice/clock_trim.tcl -- \
-	  $(call SLICE_OPENROAD,$(BAC_SLICE_FILL_ODB),$(BAC_SLICE_TRIM_ODB),clock_trim)
+	  $(BAC_SLICE_FILL_ODB) $(SLICE_SETUP) flow/bac_slice/checks.tcl flow/bac_slice/extract.tcl \
+	  flow/bac_slice/clock_trim.tcl -- \
+	  sh -c '$(call SLICE_EXTRACT,$(BAC_SLICE_FILL_ODB),$(BAC_SLICE_FILL_ODB:.odb=.spef)) && \
+	    STAGE_SPEF=$(BAC_SLICE_FILL_ODB:.odb=.spef) $(call SLICE_OPENROAD,$(BAC_SLICE_FILL_ODB),$(BAC_SLICE_TRIM_ODB),clock_trim)'
 
 # FINAL DATABASE, NETLIST, DEF, SPEF AND GDS
 slice-final: slice-clock-trim
 	@scripts/run_stage $(BAC_SLICE_FINAL_ODB) $(BAC_SLICE_BUILD)/logs/6_final.log \
-	  $(BAC_SLICE_TRIM_ODB) $(SLICE_SETUP) flow/bac_slice/final.tcl -- \
-	  $(call SLICE_OPENROAD,$(BAC_SLICE_TRIM_ODB),$(BAC_SLICE_FINAL_ODB),final)
+	  $(BAC_SLICE_TRIM_ODB) $(SLICE_SETUP) flow/bac_slice/final.tcl flow/bac_slice/extract.tcl -- \
+	  sh -c '$(call SLICE_OPENROAD,$(BAC_SLICE_TRIM_ODB),$(BAC_SLICE_FINAL_ODB),final) && \
+	    $(call SLICE_EXTRACT,$(BAC_SLICE_FINAL_ODB),$(BAC_SLICE_SPEF))'
 
 # The GDS is merged from the DEF and the cell libraries' GDS by the flow's own
 # KLayout script, with a technology file made for this build. The record banks

@@ -4,9 +4,11 @@ set vt_flavours {L R SL}
 set macro_master fakeregfile_128x64
 set thread_count 6
 
-# Cells kept out of synthesis and repair: the platform's own list, scan flops
-# and gates, which enter only by replacement, and DFFHQx4, which has no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Cells kept out of repair: the platform's own list, clock gates, scan flops
+# other than SDFH, and DFFHQx4, which has no scan twin. Scan replacement gives
+# every flop an SDFHx1, so repair may size SDFH up where a flop drives a
+# heavy load.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 # FLOORPLAN
 # The slice routes at about 3,590 um2 of cells, taps and macros, so 52% needs
@@ -76,15 +78,16 @@ set clock_routing_layers {M4 M6}
 # Flops sit 250 ps behind the clk pin at SS, so that a slice and the top's own
 # sinks share one centre. The tree alone gives about 140 ps, and the rest is a
 # chain of buffers at the root. Each channel's four macro clock pins take
-# 100 fF, which a BUFx8 drives with a 130 ps slew at SS, so they get a BUFx16f
-# of their own. The branch to them leaves the root chain early enough to put
+# 100 fF, which a BUFx8 drives with a 130 ps slew at SS and a BUFx16f with
+# 64 ps at TT, over the 60 ps that sign-off allows at flops, so they get a
+# BUFx24 of their own. The branch to them leaves the root chain early enough to put
 # them 20 to 30 ps ahead of the flops. Its long wires are estimated up to
 # 12 ps off at placement, so the lead is trimmed again on the routed slice by
 # the Vt of the branch's buffers, which needs no new routing.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx24_ASAP7_75t_L
 set macro_hub_buffer BUFx12_ASAP7_75t_L
 # Trunk sizes in both Vt, for steps of a few ps between the chain's taps.
 set macro_trunk_buffers {}
@@ -101,6 +104,9 @@ set macro_lead {20 30}
 # back in for hold repair only.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
+# Setup is repaired 30 ps beyond zero on the tree and on global routes, since
+# the routed, extracted slice once read 28 ps worse than its global route.
+set setup_margin 30
 
 # ROUTING
 # Global routing keeps a quarter of every layer's tracks back for the

@@ -1,17 +1,10 @@
 #!/usr/bin/env python3
-"""Writes simulation models for the netlists' LVT and SLVT cells.
-
-The platform ships Verilog models of its RVT cells only. Every other flavour
-gets a wrapper around the RVT model of the same function, which is read from
-the platform at run time.
-"""
 import argparse
 import os
 import pathlib
 import re
 import sys
 
-FLAVOURS = ("L", "SL", "R")
 MODEL_FILES = (
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -65,6 +58,9 @@ def main():
         used.update(name.lstrip("\\") for name in CELL.findall(pathlib.Path(netlist).read_text()))
 
     # WRAPPERS
+    # The platform has Verilog models of its RVT cells only. An LVT or SLVT
+    # cell gets a wrapper around the RVT model of the same function, which is
+    # read from the platform at run time and never copied.
     lines = ["`timescale 1ns/10ps"]
     missing = []
     for cell in sorted(used):
@@ -92,7 +88,8 @@ def main():
         output.write_text(text)
     if arguments.list:
         pathlib.Path(arguments.list).write_text("".join(f"{path}\n" for path in files) + f"{output.resolve()}\n")
-    print(f"cell models: {len(used)} cell types, {len(lines) and sum(1 for line in lines if line.startswith('module'))} wrappers")
+    wrappers = sum(1 for line in lines if line.startswith("module"))
+    print(f"cell models: {len(used)} cell types, {wrappers} wrappers")
 
 
 if __name__ == "__main__":

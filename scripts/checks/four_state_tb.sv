@@ -1,4 +1,3 @@
-// Reset of bac_top from an all-X state, with every control output watched for X or Z.
 `timescale 1ns/1ps
 module four_state_tb;
 
@@ -100,7 +99,7 @@ module four_state_tb;
       for (int lane = 0; lane < 4; lane++)
         decisions += dec_valid[lane] === 1'b1;
       if (cycle > 2 * WATCH_CYCLES) begin
-        $display("FOUR-STATE FAIL: no end after %0d cycles, a register access was never acknowledged", cycle);
+        $display("FAIL four_state: no end after %0d cycles, a register access was never acknowledged", cycle);
         $finish;
       end
     end
@@ -179,13 +178,13 @@ module four_state_tb;
     while (cycle < WATCH_CYCLES)
       @(posedge clk);
     if (enq_ready !== 4'hf || deq_ready !== 4'hf)
-      $display("FOUR-STATE FAIL: enq_ready %b and deq_ready %b at cycle %0d", enq_ready, deq_ready, cycle);
+      $display("FAIL four_state: enq_ready %b and deq_ready %b at cycle %0d", enq_ready, deq_ready, cycle);
     else if (decisions != 4)
-      $display("FOUR-STATE FAIL: %0d decisions for 4 enqueues", decisions);
+      $display("FAIL four_state: %0d decisions for 4 enqueues", decisions);
     else if (unknown != 0)
-      $display("FOUR-STATE FAIL: a control output was unknown in %0d of %0d cycles", unknown, cycle);
+      $display("FAIL four_state: a control output was unknown in %0d of %0d cycles", unknown, cycle);
     else
-      $display("FOUR-STATE PASS: every control output known in %0d cycles from the last reset edge", cycle);
+      $display("PASS four_state: every control output known in %0d cycles from the last reset edge", cycle);
     $finish;
   end
 

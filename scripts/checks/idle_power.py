@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import cell_models  # noqa: E402
 
@@ -22,9 +23,9 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, log, cwd=None):
+def run(command, log, cwd=None, environment=None):
     with open(log, "w") as output:
-        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd).returncode
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd, env=environment).returncode
     if status != 0:
         tail = pathlib.Path(log).read_text().splitlines()[-15:]
         print("\n".join(tail))
@@ -48,37 +49,58 @@ def saif_counts(path):
         match = INSTANCE.match(line)
         if match:
             stack.append(match.group(1))
-        elif line.strip() == ")" and stack and not line.startswith(")"):
-            if line.rstrip("\n") == " " * len(stack) + ")":
-                stack.pop()
+        elif stack and line.rstrip("\n") == " " * len(stack) + ")":
+            stack.pop()
     return counts
 
 
-def window_saif(start, end, output, duration):
+def saif_duration(path):
+    for line in open(path):
+        if line.startswith("(DURATION"):
+            return int(line.split()[1].rstrip(")"))
+    fail(f"{path} has no DURATION")
+
+
+# Only the design under test is written, as the top instance dut. Names of
+# the bench's packages hold colons, which sta does not read.
+def window_saif(start, end, output):
     before = saif_counts(start)
+    duration = saif_duration(end) - saif_duration(start)
+    scope = ["power_window", "bench", "dut"]
     stack = []
     lines = []
     for line in open(end):
+        inside = stack[:3] == scope
         if line.startswith("(DURATION"):
             lines.append(f"(DURATION {duration})\n")
             continue
         match = NET.match(line)
         if match:
-            key = (tuple(stack), match.group(2))
-            values = [int(value) for value in match.groups()[2:]]
-            earlier = before.get(key, [0] * 6)
-            difference = [late - early for late, early in zip(values, earlier)]
-            if min(difference) < 0 or sum(difference[:4]) != duration:
-                fail(f"activity of {'/'.join(stack)}/{match.group(2)} does not add up between {start} and {end}")
-            lines.append(match.group(1) + f"({match.group(2)} (T0 {difference[0]}) (T1 {difference[1]}) (TZ {difference[2]}) "
-                         f"(TX {difference[3]}) (TB {difference[4]}) (TC {difference[5]}))\n")
+            if inside:
+                key = (tuple(stack), match.group(2))
+                values = [int(value) for value in match.groups()[2:]]
+                earlier = before.get(key, [0] * 6)
+                difference = [late - early for late, early in zip(values, earlier)]
+                if min(difference) < 0 or sum(difference[:4]) != duration:
+                    fail(f"activity of {'/'.join(stack)}/{match.group(2)} does not add up between {start} and {end}")
+                lines.append(match.group(1) + f"({match.group(2)} (T0 {difference[0]}) (T1 {difference[1]}) "
+                             f"(TZ {difference[2]}) (TX {difference[3]}) (TB {difference[4]}) (TC {difference[5]}))\n")
             continue
         match = INSTANCE.match(line)
         if match:
             stack.append(match.group(1))
-        elif line.strip() == ")" and line.rstrip("\n") == " " * len(stack) + ")" and stack:
+            if stack[:3] == scope:
+                lines.append(line)
+            continue
+        if stack and line.rstrip("\n") == " " * len(stack) + ")":
+            if inside:
+                lines.append(line)
             stack.pop()
-        lines.append(line)
+            continue
+        if inside or not stack:
+            lines.append(line)
+    if not any(line.strip() == "(INSTANCE dut" for line in lines):
+        fail(f"{end} holds no instance {'/'.join(scope)}")
     pathlib.Path(output).write_text("".join(lines))
 
 
@@ -101,7 +123,7 @@ def simulate(arguments):
     sources += [str(ROOT / path) for path in bench["files"]]
     sources.append(str(ROOT / "scripts/checks/power_window.sv"))
     includes = [f"-I{ROOT / path}" for path in bench["inc"]]
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--timescale", "1ns/1ps",
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
          "-Wno-TIMESCALEMOD", "-j", str(arguments.threads), "--top-module", "power_window", "-o", "power_sim",
          "--Mdir", str(folder / "obj")] + includes + sources
@@ -132,10 +154,11 @@ def simulate(arguments):
             run([simulator] + plusargs + ["+window_from_ns=0", f"+window_to_ns={figures[name]}", f"+window_file={dump}"],
                 folder / f"to_{name}.log", cwd=folder)
             dumps.append(dump)
-        duration = round(figures[end] * 1000) - round(figures[start] * 1000)
-        window_saif(dumps[0], dumps[1], folder / f"{window}.saif", duration)
+        window_saif(dumps[0], dumps[1], folder / f"{window}.saif")
         print(f"{window}: {figures[start]} to {figures[end]} ns, activity in {folder / (window + '.saif')}")
     (folder / "windows.json").write_text(json.dumps(figures, indent=2) + "\n")
+    print(f"PASS simulation: workload passed on the netlists, "
+          f"{figures.get('decisions_per_cycle')} decisions and {figures.get('dequeues_per_cycle')} dequeues per cycle")
 
 
 def measure(arguments):
@@ -148,7 +171,7 @@ def measure(arguments):
         environment = dict(os.environ, CHECK_SAIF=str(saif), CHECK_WINDOW=window,
                             CHECK_CASE=arguments.case if window == "idle" and arguments.case else "")
         log = run(["sta", "-no_init", "-exit", "-threads", str(arguments.threads), str(ROOT / "scripts/checks/power.tcl")],
-                  folder / f"power_{window}{'_case' if arguments.case else ''}.log", cwd=ROOT)
+                  folder / f"power_{window}{'_case' if arguments.case else ''}.log", cwd=ROOT, environment=environment)
         for line in log.splitlines():
             if line.startswith(("PASS", "FAIL", "case:")):
                 print(line)

@@ -14,10 +14,21 @@ read_saif -scope $::env(CHECK_SCOPE) [input_file CHECK_SAIF]
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
-tee -variable annotation {report_activity_annotation}
+with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
-if {![regexp {Annotated\s+(\d+)} $annotation -> annotated] || ![regexp {Unannotated\s+(\d+)} $annotation -> unannotated]} {
-  verdict annotation/$window 0 "report_activity_annotation gave no counts"
+set annotated 0
+set unannotated -1
+foreach line [split $annotation "\n"] {
+  if {[regexp {^(\S+)\s+(\d+)$} [string trim $line] -> source count]} {
+    if {$source eq "unannotated"} {
+      set unannotated $count
+    } else {
+      incr annotated $count
+    }
+  }
+}
+if {$unannotated < 0} {
+  verdict annotation/$window 0 "report_activity_annotation gave no count of unannotated pins"
   finish_check
 }
 set coverage [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
@@ -26,7 +37,7 @@ verdict annotation/$window [expr {$coverage >= $::env(CHECK_ANNOTATION_LIMIT)}] 
 
 # POWER
 # Standard cells are every group but the macros and pads.
-tee -variable report {report_power -digits 6}
+with_output_to_variable report {report_power -digits 6}
 puts $report
 set groups {}
 foreach line [split $report "\n"] {

@@ -1,4 +1,3 @@
-// Runs the top testbench and records switching activity over one window of it.
 `timescale 1ns/1ps
 module power_window;
 

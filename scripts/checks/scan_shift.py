@@ -6,6 +6,7 @@ import re
 import subprocess
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import cell_models  # noqa: E402
 import netlist  # noqa: E402
@@ -276,7 +277,10 @@ def main():
     for problem in problems:
         print(f"FAIL {problem}")
         failed += 1
-    if covered != total:
+    if covered == total:
+        print(f"PASS chain_cover: {covered} scan flops on {CHAINS} chains")
+        passed += 1
+    else:
         print(f"FAIL chain_cover: {covered} of {total} scan flops on a chain")
         failed += 1
 

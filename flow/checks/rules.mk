@@ -1,0 +1,216 @@
+# CHECK TOOLS
+CHECKS_BUILD := build/checks
+CHECK_THREADS := 2
+CHECK_CORNERS := SS FF TT
+CHECK_STA := sta -no_init -exit -threads $(CHECK_THREADS)
+CHECK_OPENROAD := $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
+CHECK_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+CHECK_SDC_FUNC := constraints/bac_top_func.sdc
+
+# TARGETS OF THE REQUIREMENTS
+CHECK_INSERTION_LIMIT := 595
+CHECK_SKEW_LIMIT := 100
+CHECK_HOLD_AREA_LIMIT := 10
+CHECK_SLVT_LIMIT := 32
+CHECK_IDLE_POWER_LIMIT := 15
+CHECK_ANNOTATION_LIMIT := 95
+CHECK_CHANNEL_LIMIT := 12
+CHECK_SLICE_ASPECT := 1.0 1.3
+# About 1.5:1 is taken as 1.45:1 to 1.55:1, and the slice's 52% as 50 to 54%.
+CHECK_TOP_ASPECT := 1.45 1.55
+CHECK_SLICE_UTILIZATION := 52 2
+
+# INPUTS
+# The final databases, netlists and parasitics of both levels. With
+# CHECK_VIEWS=odb, the netlists and estimated parasitics are written from
+# CHECK_SLICE_DB and CHECK_TOP_DB instead, for example from the databases
+# after clock tree synthesis.
+CHECK_SLICE_DB ?= $(BAC_SLICE_FINAL_ODB)
+CHECK_TOP_DB ?= $(or $(BAC_TOP_FINAL_ODB),build/bac_top/6_final.odb)
+ifeq ($(CHECK_VIEWS),odb)
+CHECK_SLICE_NETLIST := $(CHECKS_BUILD)/views/bac_slice.v
+CHECK_SLICE_SPEF := $(CHECKS_BUILD)/views/bac_slice.spef
+CHECK_TOP_NETLIST := $(CHECKS_BUILD)/views/bac_top.v
+CHECK_TOP_SPEF := $(CHECKS_BUILD)/views/bac_top.spef
+CHECK_VIEW_DEPENDENCY := check-views
+else
+CHECK_SLICE_NETLIST ?= $(BAC_SLICE_NETLIST)
+CHECK_SLICE_SPEF ?= $(BAC_SLICE_SPEF)
+CHECK_TOP_NETLIST ?= $(or $(BAC_TOP_NETLIST),build/bac_top/6_final.v)
+CHECK_TOP_SPEF ?= $(or $(BAC_TOP_SPEF),build/bac_top/6_final.spef)
+endif
+CHECK_FLAT := CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+  CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF)
+
+# Each check runs its bad case first, which must fail and print the line
+# that names its fault. Arguments: log, expected line, command.
+define expect_failure
+mkdir -p $(dir $(1)); \
+if $(3) > $(1) 2>&1; then echo "$(1): the bad case passed"; exit 1; fi; \
+if ! grep -q "$(2)" $(1); then grep -E "^(PASS|FAIL)" $(1) || tail -n 20 $(1); echo "$(1): the bad case did not report $(2)"; exit 1; fi; \
+echo "bad case: $$(grep -m 1 "$(2)" $(1))"
+endef
+
+# Runs one check into its log and prints its verdicts. Arguments: log, command.
+define run_check
+mkdir -p $(dir $(1)); \
+status=0; $(2) > $(1) 2>&1 || status=$$?; \
+grep -E "^(PASS|FAIL|UNKNOWN|case:|views:|[0-9]+ passed)" $(1) || tail -n 20 $(1); \
+[ $$status -eq 0 ] || { echo "$(1): failed with status $$status"; exit 1; }
+endef
+
+CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power check-outline \
+  check-four-state check-scan-shift check-clock-slew
+
+.PHONY: checks check-views $(CHECK_TARGETS)
+
+# Every check runs, and the target fails when any of them failed. make
+# signoff runs them after both levels.
+SIGNOFF_TARGETS += checks
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+# NETLISTS AND PARASITICS FROM DATABASES
+check-views:
+	@$(call run_check,$(CHECKS_BUILD)/views/bac_slice.log,env CHECK_DB=$(CHECK_SLICE_DB) \
+	  CHECK_NETLIST_OUT=$(CHECKS_BUILD)/views/bac_slice.v CHECK_SPEF_OUT=$(CHECKS_BUILD)/views/bac_slice.spef \
+	  $(CHECK_OPENROAD) scripts/checks/write_views.tcl)
+	@$(call run_check,$(CHECKS_BUILD)/views/bac_top.log,env CHECK_DB=$(CHECK_TOP_DB) \
+	  CHECK_NETLIST_OUT=$(CHECKS_BUILD)/views/bac_top.v CHECK_SPEF_OUT=$(CHECKS_BUILD)/views/bac_top.spef \
+	  $(CHECK_OPENROAD) scripts/checks/write_views.tcl)
+
+# INSERTION DELAY AND SKEW
+# Flat over both levels, one sta session for each corner.
+check-insertion: $(CHECK_VIEW_DEPENDENCY)
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/insertion/slow_slice.log,^FAIL skew/SS,\
+	  env $(CHECK_FLAT) CHECK_SDC=$(CHECK_SDC_FUNC) CHECK_CORNER=SS CHECK_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) \
+	  CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) CHECK_CASE=tests/cases/checks_insertion_slow_slice.tcl \
+	  $(CHECK_STA) scripts/checks/clock_insertion.tcl) ) || failed=1; \
+	for corner in $(CHECK_CORNERS); do \
+	  ( $(call run_check,$(CHECKS_BUILD)/insertion/$$corner.log,env $(CHECK_FLAT) CHECK_SDC=$(CHECK_SDC_FUNC) \
+	    CHECK_CORNER=$$corner CHECK_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) \
+	    $(CHECK_STA) scripts/checks/clock_insertion.tcl) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# HOLD-BUFFER AREA AND SLVT SHARE
+check-hold-area:
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/hold_area/buffers.log,^FAIL hold_area/bac_slice,\
+	  env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_HOLD_AREA_LIMIT=$(CHECK_HOLD_AREA_LIMIT) \
+	  CHECK_CASE=tests/cases/checks_hold_area_buffers.tcl $(CHECK_OPENROAD) scripts/checks/hold_area.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/hold_area/bac_slice.log,env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) \
+	  CHECK_HOLD_AREA_LIMIT=$(CHECK_HOLD_AREA_LIMIT) $(CHECK_OPENROAD) scripts/checks/hold_area.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/hold_area/bac_top.log,env CHECK_LEVEL=bac_top CHECK_DB=$(CHECK_TOP_DB) \
+	  CHECK_HOLD_AREA_LIMIT=$(CHECK_HOLD_AREA_LIMIT) $(CHECK_OPENROAD) scripts/checks/hold_area.tcl) ) || failed=1; \
+	exit $$failed
+
+check-slvt:
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/slvt/swap.log,^FAIL slvt/bac_slice,\
+	  env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_SLVT_LIMIT=$(CHECK_SLVT_LIMIT) \
+	  CHECK_CASE=tests/cases/checks_slvt_swap.tcl $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/slvt/bac_slice.log,env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) \
+	  CHECK_SLVT_LIMIT=$(CHECK_SLVT_LIMIT) $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/slvt/bac_top.log,env CHECK_LEVEL=bac_top CHECK_DB=$(CHECK_TOP_DB) \
+	  CHECK_SLVT_LIMIT=$(CHECK_SLVT_LIMIT) $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl) ) || failed=1; \
+	exit $$failed
+
+# IDLE AGAINST FULL-LOAD POWER
+# The workload runs on the flat netlist in Verilator, and each window's
+# activity is read by sta with the parasitics at the typical corner. The bad
+# case holds every clock gate open in the idle window.
+CHECK_POWER_BUILD := $(CHECKS_BUILD)/idle_power
+CHECK_POWER_MEASURE := env $(CHECK_FLAT) CHECK_SDC=$(CHECK_SDC_FUNC) CHECK_SCOPE=dut \
+  CHECK_ANNOTATION_LIMIT=$(CHECK_ANNOTATION_LIMIT) $(PYTHON) scripts/checks/idle_power.py measure \
+  --build $(CHECK_POWER_BUILD) --threads $(CHECK_THREADS) --limit $(CHECK_IDLE_POWER_LIMIT)
+check-idle-power: $(CHECK_VIEW_DEPENDENCY)
+	@failed=0; \
+	( $(call run_check,$(CHECK_POWER_BUILD)/simulate.log,$(PYTHON) scripts/checks/idle_power.py simulate \
+	  --build $(CHECK_POWER_BUILD) --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
+	  --models $(CHECK_MODELS) --threads $(CHECK_THREADS)) ) || failed=1; \
+	( $(call expect_failure,$(CHECK_POWER_BUILD)/open_gates.log,^FAIL idle_power,\
+	  $(CHECK_POWER_MEASURE) --case tests/cases/checks_idle_power_open_gates.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECK_POWER_BUILD)/measure.log,$(CHECK_POWER_MEASURE)) ) || failed=1; \
+	grep -E "^(full|idle):" $(CHECK_POWER_BUILD)/measure.log; \
+	exit $$failed
+
+# OUTLINE, UTILIZATION, CHANNELS, PIN EDGES AND LAYERS
+CHECK_OUTLINE_SLICE := env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_ASPECT="$(CHECK_SLICE_ASPECT)" \
+  CHECK_UTILIZATION="$(CHECK_SLICE_UTILIZATION)" CHECK_SIGNAL_LAYERS="M1 M6" CHECK_SUPPLY_TOP_LAYER=M6
+CHECK_OUTLINE_TOP := env CHECK_LEVEL=bac_top CHECK_DB=$(CHECK_TOP_DB) CHECK_ASPECT="$(CHECK_TOP_ASPECT)" \
+  CHECK_CHANNEL_LIMIT=$(CHECK_CHANNEL_LIMIT) CHECK_SIGNAL_LAYERS="M1 M7" CHECK_SUPPLY_TOP_LAYER=M9
+check-outline:
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_slice.log,^FAIL signal_layers/bac_slice,\
+	  $(CHECK_OUTLINE_SLICE) CHECK_CASE=tests/cases/checks_outline_faults.tcl $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
+	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_top.log,^FAIL channels,\
+	  $(CHECK_OUTLINE_TOP) CHECK_CASE=tests/cases/checks_outline_faults.tcl $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/outline/bac_slice.log,$(CHECK_OUTLINE_SLICE) \
+	  $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/outline/bac_top.log,$(CHECK_OUTLINE_TOP) \
+	  $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
+	exit $$failed
+
+# FOUR-STATE RESET
+# Icarus on the RTL, with the platform's clock-gate model. The bad case is a
+# copy of the RTL in which the credit ready flag no longer clears.
+CHECK_FOUR_STATE := $(CHECKS_BUILD)/four_state
+CHECK_FOUR_STATE_SOURCES := $(CHECK_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  scripts/checks/four_state_tb.sv
+check-four-state:
+	@rm -rf $(CHECK_FOUR_STATE)/sticky_ready && mkdir -p $(CHECK_FOUR_STATE)/sticky_ready && cp -r rtl $(CHECK_FOUR_STATE)/sticky_ready/
+	@patch -s -d $(CHECK_FOUR_STATE)/sticky_ready -p1 < tests/cases/checks_four_state_sticky_ready.patch
+	@failed=0; \
+	( $(call expect_failure,$(CHECK_FOUR_STATE)/sticky_ready.log,^FAIL four_state,\
+	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/sticky_ready/sim.vvp -s four_state_tb \
+	    $(addprefix $(CHECK_FOUR_STATE)/sticky_ready/,$(TOP_RTL)) $(CHECK_FOUR_STATE_SOURCES) && \
+	    vvp -n $(CHECK_FOUR_STATE)/sticky_ready/sim.vvp > $(CHECK_FOUR_STATE)/sticky_ready/sim.out; \
+	    cat $(CHECK_FOUR_STATE)/sticky_ready/sim.out; grep -q "^PASS four_state" $(CHECK_FOUR_STATE)/sticky_ready/sim.out') ) || failed=1; \
+	( $(call run_check,$(CHECK_FOUR_STATE)/rtl.log,\
+	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/rtl.vvp -s four_state_tb $(TOP_RTL) $(CHECK_FOUR_STATE_SOURCES) && \
+	    vvp -n $(CHECK_FOUR_STATE)/rtl.vvp > $(CHECK_FOUR_STATE)/rtl.out; \
+	    cat $(CHECK_FOUR_STATE)/rtl.out; grep -q "^PASS four_state" $(CHECK_FOUR_STATE)/rtl.out') ) || failed=1; \
+	exit $$failed
+
+# SCAN SHIFT
+# Icarus on the stitched netlists of both levels with the platform's cell
+# models. The bad case ties one slice flop's scan enable low.
+CHECK_SCAN := $(CHECKS_BUILD)/scan_shift
+check-scan-shift: $(CHECK_VIEW_DEPENDENCY)
+	@mkdir -p $(CHECK_SCAN)/cut; \
+	failed=0; \
+	( $(call expect_failure,$(CHECK_SCAN)/cut.log,^FAIL shift/4,\
+	  sh -c '$(PYTHON) tests/cases/checks_scan_shift_faults.py $(CHECK_SLICE_NETLIST) $(CHECK_SCAN)/cut/bac_slice.v && \
+	    $(PYTHON) scripts/checks/scan_shift.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SCAN)/cut/bac_slice.v \
+	      --build $(CHECK_SCAN)/cut --models $(CHECK_MODELS)') ) || failed=1; \
+	( $(call run_check,$(CHECK_SCAN)/design.log,$(PYTHON) scripts/checks/scan_shift.py --top $(CHECK_TOP_NETLIST) \
+	  --slice $(CHECK_SLICE_NETLIST) --build $(CHECK_SCAN)/design --models $(CHECK_MODELS)) ) || failed=1; \
+	exit $$failed
+
+# CLOCK SLEW
+# A limit that an SDC sets on clock paths is measured on the final layout in
+# every mode and corner. Each SDC is read first, so that without a limit the
+# check says so. The bad case is a mode with a 20 ps limit.
+CHECK_SLEW_MODES := bac_top:constraints/bac_top_func.sdc bac_top:constraints/bac_top_shift.sdc \
+  bac_slice:constraints/bac_slice_func.sdc bac_slice:constraints/bac_slice_shift.sdc
+check-clock-slew: $(CHECK_VIEW_DEPENDENCY)
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/clock_slew/limit.log,^FAIL clock_slew/checks_clock_slew_limit/SS,\
+	  env $(CHECK_FLAT) CHECK_LEVEL=bac_top CHECK_SDC=tests/cases/checks_clock_slew_limit.sdc CHECK_CORNER=SS \
+	  $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
+	for entry in $(CHECK_SLEW_MODES); do \
+	  level=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(CHECK_CORNERS); do \
+	    ( $(call run_check,$(CHECKS_BUILD)/clock_slew/$$level-$$(basename $$sdc .sdc)-$$corner.log,env $(CHECK_FLAT) \
+	      CHECK_LEVEL=$$level CHECK_SDC=$$sdc CHECK_CORNER=$$corner $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

@@ -1,0 +1,22 @@
+name,figure,value
+bac_slice,bench_cycles,5864
+bac_slice,bench_decisions_per_cycle,2.429
+bac_slice,bench_dequeues_per_cycle,2.378
+bac_slice,bench_full_end_ns,3832.8
+bac_slice,bench_full_start_ns,1162.8
+bac_slice,bench_idle_end_ns,5219.4
+bac_slice,bench_idle_start_ns,3884.4
+bac_slice,bench_latency_cycles_max,12
+bac_slice,bench_latency_cycles_min,11
+bac_slice,cell_area_um2,1298.23
+bac_slice,core_area_um2,6838.02
+bac_slice,die_area_um2,6979.74
+bac_slice,excepted_endpoints,0
+bac_slice,exceptions,2
+bac_slice,hold_slack_ns,0.007763
+bac_slice,period_ns,0.889
+bac_slice,power_mw,60.1951
+bac_slice,setup_slack_ns,0.008424
+bac_slice,synth_cells,8342
+bac_slice,timed_endpoints,5190
+bac_slice,wire_length_um,118687
