@@ -276,8 +276,12 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline is about 110 x 85 um (1.29:1), with a 1 um core margin, which
-gives a core of 108 x 83 um.
+The first estimate was about 110 x 85 um (1.29:1) for 22,000 cells. The slice
+synthesizes to about 8,400 cells, so the outline was derived again from the
+placed area to reach 52% as routed: 95.04 x 73.44 um (1.294:1), core margins of
+0.27 um across and 0.54 um upright, and pin channels of 6.856 um, in which
+global routing showed no overflow (run records *Slice 08* and *Slice 13*). The
+figures below are the first estimate.
 
 * The eight 1R1W macros stand in a row along the north edge, away from the
   pins. Their signal pins are on M4 along one vertical edge, so only R0, MX, MY

@@ -19,22 +19,22 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-Figures below come from the runs named beside them, recorded in `runs/`, and
-built from the files of commit bd0995f unless the run record says otherwise.
+Figures below come from the runs named beside them, recorded in `runs/`. Slice
+figures come from commit 4d2214a, top figures from commit bd0995f.
 Bench, coverage and mutant figures come from commit dff9a97.
 Every timing and power figure rests on the abstract SRAM views (one typical
 timing view) and is an estimate.
 
-Not signed off. Neither level has a SIGNOFF PASS yet.
+Not signed off. `bac_slice` has a SIGNOFF PASS (run slice_13, 27 checks passed);
+`bac_top` has none yet, so the design is not signed off.
 
 - Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
   table, the full RTL of both levels, the reference model and the self-checking
   testbench (twelve runs, passing on both levels, with coverage and mutants),
   constraints by mode for both levels, and both levels placed on their designed
   floorplans with placed timing within 5% of the period at SS.
-- `bac_slice` is routed with no DRC violations, and its first whole sign-off
-  run (`runs/slice_10_first_signoff.rst`) failed only `ir` (0.705% against
-  0.7%) and `record` (no recorded figures yet).
+- `bac_slice` is routed to GDS with its views for the top, and its whole
+  sign-off run passes (`runs/slice_13_signoff_pass.rst`).
 - Open: the top's clock tree, routing and GDS, the top's whole sign-off run,
   flat timing over both levels, the project's own checks on the final layouts
   (scripts in `scripts/checks/`, targets `make checks`), and RTL freeze.
@@ -46,20 +46,20 @@ Not signed off. Neither level has a SIGNOFF PASS yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, slice | 889 ps | WNS +6.6 ps, TNS 0, routed and extracted | slice_10 |
+| Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_13 |
 | Clock at SS, top | 889 ps | WNS +14.9 ps placed, ideal clocks, slice views from its placed database | top_05 |
-| Hold at FF, slice | 8 ps uncertainty | worst +9.0 ps, routed | slice_10 |
+| Hold at FF, slice | 8 ps uncertainty | worst +7.8 ps, routed | slice_13 |
 | Hold at FF, top | 8 ps uncertainty | not measured after a clock tree | open |
 | Flat timing, both modes | closes | not run | open |
-| Insertion delay | 595 ps | slice clk pin to flops 243 to 267 ps at SS; flat figure not measured | slice_10 |
-| Skew over both levels | 100 ps | within the slice 48 ps at SS; flat figure not measured | slice_09 |
-| Hold buffers | below 10% of cell area per level | slice 2.25%; top not measured | slice_10 |
-| SLVT share | at most 32% of cells | slice 0%; top 14.0% placed | slice_10, top_05 |
+| Insertion delay | 595 ps | slice clk pin to flops 243.5 to 268.0 ps at SS; flat figure not measured | slice_13 |
+| Skew over both levels | 100 ps | within the slice 42 ps at SS (flops and macro pins); flat figure not measured | slice_13 |
+| Hold buffers | below 10% of cell area per level | slice 2.22%; top not measured | slice_13 |
+| SLVT share | at most 32% of cells | slice 0.2%; top 14.0% placed | slice_13, top_05 |
 | Idle power | at most 15% of full load | not measured | open |
-| Slice utilization | 52% | 52.5% as routed | slice_10 |
+| Slice utilization | 52% | 52.5% as routed | slice_13 |
 | Slice outline | 1:1 to 1.3:1 | 95.04 x 73.44 um (1.294:1) | slice_08 |
 | Top outline, channels | about 1.5:1, at most 12 um | 1.53:1 with 12 um channels on the earlier slice outline | top_05 |
-| Static IR drop | 3% shared: slice 0.7%, top 2.3% | slice 0.705% (miss); top not measured | slice_10 |
+| Static IR drop | 3% shared: slice 0.7%, top 2.3% | slice 0.378% (VSS), 0.348% (VDD); top not measured | slice_13 |
 | Decisions per cycle | at least 1.5 | 2.429 | bench test=workload |
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
