@@ -86,6 +86,9 @@ module bac_top_lane #(
   assign head_slot = read_pointer_q;
   assign head_valid = valid_q[read_pointer_q];
   assign head_data = data_q[read_pointer_q];
-  assign occupied_next = |valid_next;
+
+  // The clock enable takes a superset of the next occupancy, which leaves the
+  // pop and the raw reset pin out of a path that starts late at the pins.
+  assign occupied_next = |valid_q || in_valid;
 
 endmodule

@@ -60,39 +60,39 @@ reason = "chains 0 to 3 are stitched through the top's flops by location after g
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 15.08, 14.7], ["M9", 15.08, 20.7], ["M9", 15.08, 26.7], ["M9", 15.08, 54.7], ["M9", 15.08, 60.7],
-  ["M9", 15.08, 66.7], ["M9", 15.08, 94.7], ["M9", 15.08, 100.7], ["M9", 15.08, 106.7], ["M9", 15.08, 134.7],
-  ["M9", 15.08, 140.7], ["M9", 15.08, 146.7], ["M9", 55.08, 14.7], ["M9", 55.08, 20.7], ["M9", 55.08, 26.7],
-  ["M9", 55.08, 54.7], ["M9", 55.08, 60.7], ["M9", 55.08, 66.7], ["M9", 55.08, 94.7], ["M9", 55.08, 100.7],
-  ["M9", 55.08, 106.7], ["M9", 55.08, 134.7], ["M9", 55.08, 140.7], ["M9", 55.08, 146.7], ["M9", 95.08, 14.7],
-  ["M9", 95.08, 20.7], ["M9", 95.08, 26.7], ["M9", 95.08, 54.7], ["M9", 95.08, 60.7], ["M9", 95.08, 66.7],
-  ["M9", 95.08, 94.7], ["M9", 95.08, 100.7], ["M9", 95.08, 106.7], ["M9", 95.08, 134.7], ["M9", 95.08, 140.7],
-  ["M9", 95.08, 146.7], ["M9", 135.08, 14.7], ["M9", 135.08, 20.7], ["M9", 135.08, 26.7], ["M9", 135.08, 54.7],
-  ["M9", 135.08, 60.7], ["M9", 135.08, 66.7], ["M9", 135.08, 94.7], ["M9", 135.08, 100.7], ["M9", 135.08, 106.7],
-  ["M9", 135.08, 134.7], ["M9", 135.08, 140.7], ["M9", 135.08, 146.7], ["M9", 175.08, 14.7], ["M9", 175.08, 20.7],
-  ["M9", 175.08, 26.7], ["M9", 175.08, 54.7], ["M9", 175.08, 60.7], ["M9", 175.08, 66.7], ["M9", 175.08, 94.7],
-  ["M9", 175.08, 100.7], ["M9", 175.08, 106.7], ["M9", 175.08, 134.7], ["M9", 175.08, 140.7], ["M9", 175.08, 146.7],
-  ["M9", 215.08, 14.7], ["M9", 215.08, 20.7], ["M9", 215.08, 26.7], ["M9", 215.08, 54.7], ["M9", 215.08, 60.7],
-  ["M9", 215.08, 66.7], ["M9", 215.08, 94.7], ["M9", 215.08, 100.7], ["M9", 215.08, 106.7], ["M9", 215.08, 134.7],
-  ["M9", 215.08, 140.7], ["M9", 215.08, 146.7], ["M9", 235.08, 14.7], ["M9", 235.08, 20.7], ["M9", 235.08, 26.7],
-  ["M9", 235.08, 54.7], ["M9", 235.08, 60.7], ["M9", 235.08, 66.7], ["M9", 235.08, 94.7], ["M9", 235.08, 100.7],
-  ["M9", 235.08, 106.7], ["M9", 235.08, 134.7], ["M9", 235.08, 140.7], ["M9", 235.08, 146.7],
+  ["M9", 15.08, 14.5], ["M9", 15.08, 20.5], ["M9", 15.08, 26.5], ["M9", 15.08, 54.5], ["M9", 15.08, 60.5],
+  ["M9", 15.08, 66.5], ["M9", 15.08, 94.5], ["M9", 15.08, 100.5], ["M9", 15.08, 106.5], ["M9", 15.08, 134.5],
+  ["M9", 15.08, 140.5], ["M9", 15.08, 146.5], ["M9", 55.08, 14.5], ["M9", 55.08, 20.5], ["M9", 55.08, 26.5],
+  ["M9", 55.08, 54.5], ["M9", 55.08, 60.5], ["M9", 55.08, 66.5], ["M9", 55.08, 94.5], ["M9", 55.08, 100.5],
+  ["M9", 55.08, 106.5], ["M9", 55.08, 134.5], ["M9", 55.08, 140.5], ["M9", 55.08, 146.5], ["M9", 95.08, 14.5],
+  ["M9", 95.08, 20.5], ["M9", 95.08, 26.5], ["M9", 95.08, 54.5], ["M9", 95.08, 60.5], ["M9", 95.08, 66.5],
+  ["M9", 95.08, 94.5], ["M9", 95.08, 100.5], ["M9", 95.08, 106.5], ["M9", 95.08, 134.5], ["M9", 95.08, 140.5],
+  ["M9", 95.08, 146.5], ["M9", 135.08, 14.5], ["M9", 135.08, 20.5], ["M9", 135.08, 26.5], ["M9", 135.08, 54.5],
+  ["M9", 135.08, 60.5], ["M9", 135.08, 66.5], ["M9", 135.08, 94.5], ["M9", 135.08, 100.5], ["M9", 135.08, 106.5],
+  ["M9", 135.08, 134.5], ["M9", 135.08, 140.5], ["M9", 135.08, 146.5], ["M9", 175.08, 14.5], ["M9", 175.08, 20.5],
+  ["M9", 175.08, 26.5], ["M9", 175.08, 54.5], ["M9", 175.08, 60.5], ["M9", 175.08, 66.5], ["M9", 175.08, 94.5],
+  ["M9", 175.08, 100.5], ["M9", 175.08, 106.5], ["M9", 175.08, 134.5], ["M9", 175.08, 140.5], ["M9", 175.08, 146.5],
+  ["M9", 215.08, 14.5], ["M9", 215.08, 20.5], ["M9", 215.08, 26.5], ["M9", 215.08, 54.5], ["M9", 215.08, 60.5],
+  ["M9", 215.08, 66.5], ["M9", 215.08, 94.5], ["M9", 215.08, 100.5], ["M9", 215.08, 106.5], ["M9", 215.08, 134.5],
+  ["M9", 215.08, 140.5], ["M9", 215.08, 146.5], ["M9", 235.08, 14.5], ["M9", 235.08, 20.5], ["M9", 235.08, 26.5],
+  ["M9", 235.08, 54.5], ["M9", 235.08, 60.5], ["M9", 235.08, 66.5], ["M9", 235.08, 94.5], ["M9", 235.08, 100.5],
+  ["M9", 235.08, 106.5], ["M9", 235.08, 134.5], ["M9", 235.08, 140.5], ["M9", 235.08, 146.5],
 ]
 sources.VSS = [
-  ["M9", 5.08, 6.7], ["M9", 5.08, 34.7], ["M9", 5.08, 40.7], ["M9", 5.08, 46.7], ["M9", 5.08, 74.7],
-  ["M9", 5.08, 80.7], ["M9", 5.08, 86.7], ["M9", 5.08, 114.7], ["M9", 5.08, 120.7], ["M9", 5.08, 126.7],
-  ["M9", 5.08, 154.7], ["M9", 45.08, 6.7], ["M9", 45.08, 34.7], ["M9", 45.08, 40.7], ["M9", 45.08, 46.7],
-  ["M9", 45.08, 74.7], ["M9", 45.08, 80.7], ["M9", 45.08, 86.7], ["M9", 45.08, 114.7], ["M9", 45.08, 120.7],
-  ["M9", 45.08, 126.7], ["M9", 45.08, 154.7], ["M9", 85.08, 6.7], ["M9", 85.08, 34.7], ["M9", 85.08, 40.7],
-  ["M9", 85.08, 46.7], ["M9", 85.08, 74.7], ["M9", 85.08, 80.7], ["M9", 85.08, 86.7], ["M9", 85.08, 114.7],
-  ["M9", 85.08, 120.7], ["M9", 85.08, 126.7], ["M9", 85.08, 154.7], ["M9", 125.08, 6.7], ["M9", 125.08, 34.7],
-  ["M9", 125.08, 40.7], ["M9", 125.08, 46.7], ["M9", 125.08, 74.7], ["M9", 125.08, 80.7], ["M9", 125.08, 86.7],
-  ["M9", 125.08, 114.7], ["M9", 125.08, 120.7], ["M9", 125.08, 126.7], ["M9", 125.08, 154.7], ["M9", 165.08, 6.7],
-  ["M9", 165.08, 34.7], ["M9", 165.08, 40.7], ["M9", 165.08, 46.7], ["M9", 165.08, 74.7], ["M9", 165.08, 80.7],
-  ["M9", 165.08, 86.7], ["M9", 165.08, 114.7], ["M9", 165.08, 120.7], ["M9", 165.08, 126.7], ["M9", 165.08, 154.7],
-  ["M9", 205.08, 6.7], ["M9", 205.08, 34.7], ["M9", 205.08, 40.7], ["M9", 205.08, 46.7], ["M9", 205.08, 74.7],
-  ["M9", 205.08, 80.7], ["M9", 205.08, 86.7], ["M9", 205.08, 114.7], ["M9", 205.08, 120.7], ["M9", 205.08, 126.7],
-  ["M9", 205.08, 154.7], ["M9", 245.08, 6.7], ["M9", 245.08, 34.7], ["M9", 245.08, 40.7], ["M9", 245.08, 46.7],
-  ["M9", 245.08, 74.7], ["M9", 245.08, 80.7], ["M9", 245.08, 86.7], ["M9", 245.08, 114.7], ["M9", 245.08, 120.7],
-  ["M9", 245.08, 126.7], ["M9", 245.08, 154.7],
+  ["M9", 5.08, 6.5], ["M9", 5.08, 34.5], ["M9", 5.08, 40.5], ["M9", 5.08, 46.5], ["M9", 5.08, 74.5],
+  ["M9", 5.08, 80.5], ["M9", 5.08, 86.5], ["M9", 5.08, 114.5], ["M9", 5.08, 120.5], ["M9", 5.08, 126.5],
+  ["M9", 5.08, 154.5], ["M9", 45.08, 6.5], ["M9", 45.08, 34.5], ["M9", 45.08, 40.5], ["M9", 45.08, 46.5],
+  ["M9", 45.08, 74.5], ["M9", 45.08, 80.5], ["M9", 45.08, 86.5], ["M9", 45.08, 114.5], ["M9", 45.08, 120.5],
+  ["M9", 45.08, 126.5], ["M9", 45.08, 154.5], ["M9", 85.08, 6.5], ["M9", 85.08, 34.5], ["M9", 85.08, 40.5],
+  ["M9", 85.08, 46.5], ["M9", 85.08, 74.5], ["M9", 85.08, 80.5], ["M9", 85.08, 86.5], ["M9", 85.08, 114.5],
+  ["M9", 85.08, 120.5], ["M9", 85.08, 126.5], ["M9", 85.08, 154.5], ["M9", 125.08, 6.5], ["M9", 125.08, 34.5],
+  ["M9", 125.08, 40.5], ["M9", 125.08, 46.5], ["M9", 125.08, 74.5], ["M9", 125.08, 80.5], ["M9", 125.08, 86.5],
+  ["M9", 125.08, 114.5], ["M9", 125.08, 120.5], ["M9", 125.08, 126.5], ["M9", 125.08, 154.5], ["M9", 165.08, 6.5],
+  ["M9", 165.08, 34.5], ["M9", 165.08, 40.5], ["M9", 165.08, 46.5], ["M9", 165.08, 74.5], ["M9", 165.08, 80.5],
+  ["M9", 165.08, 86.5], ["M9", 165.08, 114.5], ["M9", 165.08, 120.5], ["M9", 165.08, 126.5], ["M9", 165.08, 154.5],
+  ["M9", 205.08, 6.5], ["M9", 205.08, 34.5], ["M9", 205.08, 40.5], ["M9", 205.08, 46.5], ["M9", 205.08, 74.5],
+  ["M9", 205.08, 80.5], ["M9", 205.08, 86.5], ["M9", 205.08, 114.5], ["M9", 205.08, 120.5], ["M9", 205.08, 126.5],
+  ["M9", 205.08, 154.5], ["M9", 245.08, 6.5], ["M9", 245.08, 34.5], ["M9", 245.08, 40.5], ["M9", 245.08, 46.5],
+  ["M9", 245.08, 74.5], ["M9", 245.08, 80.5], ["M9", 245.08, 86.5], ["M9", 245.08, 114.5], ["M9", 245.08, 120.5],
+  ["M9", 245.08, 126.5], ["M9", 245.08, 154.5],
 ]

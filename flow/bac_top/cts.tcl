@@ -89,9 +89,9 @@ puts "clock tree: unit gates [join [lmap inst $unit_gates {$inst getName}] {, }]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[microns [[$block getCoreArea] xMin]] + 0.5}]
 set root_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set root [new_buffer $clock_root_buffer clock_root $root_x $root_y]
+set clock_root [new_buffer $clock_root_buffer clock_root $root_x $root_y]
 set root_net [new_clock_net clock_root_net]
-[$root findITerm Y] connect $root_net
+[$clock_root findITerm Y] connect $root_net
 set free_root [new_buffer $clock_drive_buffer clock_free_root [expr {$root_x + 3.0}] $root_y]
 set free_net [new_clock_net clock_free]
 [$free_root findITerm Y] connect $free_net
@@ -106,7 +106,7 @@ foreach iterm [$clock_port_net getITerms] {
     $iterm connect $free_net
   }
 }
-[$root findITerm A] connect $clock_port_net
+[$clock_root findITerm A] connect $clock_port_net
 
 set index 0
 foreach gate [concat [dict values $slice_gates] $unit_gates] {
@@ -114,9 +114,14 @@ foreach gate [concat [dict values $slice_gates] $unit_gates] {
   incr index
 }
 
-# CONFIGURATION BANK CLOCKS OFF THE TREE
+# BANK AND SLICE CLOCK PINS OFF THE TREE
 # The tree builder would give the banks a tree of their own, far ahead of the
-# flops, so their clock pins join the register tree after it is built.
+# flops, so their clock pins join the register tree after it is built. The
+# slice pins are taken off as well, or the repair of long clock wires would
+# buffer the gates' nets before the repeater chains are laid.
+foreach name [dict keys $slice_gates] {
+  [[$block findInst $name] findITerm clk] disconnect
+}
 set bank_pins {}
 foreach bank [instances_of $sram_master] {
   set iterm [[lindex $bank 1] findITerm clk]
@@ -300,6 +305,39 @@ foreach root $tree_roots {
 }
 lassign [sinks_by_root $tree_roots] tree_sinks tree_nets
 
+# Adds delay buffers after a driver until the figure is within 5 ps below
+# its target, several at a time once the step is known, and sizes the last
+# one for the nearest value.
+proc delay_to {driver target figure first prefix} {
+  global clock_delay_buffer
+  update_arrivals
+  set value [uplevel #0 $figure]
+  set step 0
+  set count 0
+  set last ""
+  set master $first
+  while {$value < $target - 5} {
+    set batch [expr {$step > 0 ? min(8, max(1, int(0.8 * ($target - 5 - $value) / $step))) : 1}]
+    if {[incr count $batch] > 60} {
+      error [format "clock tree: 60 delay buffers after %s leave %.1f ps" [$driver getName] $value]
+    }
+    set previous $value
+    for {set index 0} {$index < $batch} {incr index} {
+      set last [add_delay $driver $master $prefix]
+      set master $clock_delay_buffer
+    }
+    update_arrivals
+    set value [uplevel #0 $figure]
+    # The first buffer also takes over the driver's load, so its step is no
+    # measure of the others.
+    set step [expr {$count == 1 ? 0 : max(1.0, ($value - $previous) / $batch)}]
+  }
+  if {$last ne ""} {
+    set value [trim $last $target $figure]
+  }
+  return $value
+}
+
 set drivers [concat [list $free_root] $unit_gates]
 foreach root $tree_roots driver $drivers {
   update_arrivals
@@ -307,25 +345,7 @@ foreach root $tree_roots driver $drivers {
   if {$latency > $top_latency + 30} {
     error [format "clock tree: %s is at %.1f ps before any delay" $root $latency]
   }
-  set step 0
-  set last ""
-  set count 0
-  set master $clock_drive_buffer
-  while {$latency + $step / 2 < $top_latency} {
-    if {[incr count] > 40} {
-      error "clock tree: 40 delay buffers leave $root at [format %.1f $latency] ps"
-    }
-    set previous $latency
-    set last [add_delay $driver $master clock_delay]
-    $last setPlacementStatus PLACED
-    set master $clock_delay_buffer
-    update_arrivals
-    set latency [tree_mean $root]
-    set step [expr {$latency - $previous}]
-  }
-  if {$last ne ""} {
-    set latency [trim $last $top_latency [list tree_mean $root]]
-  }
+  set latency [delay_to $driver $top_latency [list tree_mean $root] $clock_drive_buffer clock_delay]
   puts [format "clock tree: %s mean %.1f ps at SS after root delay" $root $latency]
 }
 
@@ -338,7 +358,8 @@ set index 0
 foreach {name gate} $slice_gates {
   set slice [$block findInst $name]
   set pin [$slice findITerm clk]
-  set net [$pin getNet]
+  set net [$gate findITerm GCLK]
+  set net [$net getNet]
   lassign [pin_xy $pin] pin_x pin_y
   lassign [pin_xy [$gate findITerm GCLK]] gate_x gate_y
   set turn_x [expr {$pin_x - $channel_width / 2}]
@@ -347,7 +368,6 @@ foreach {name gate} $slice_gates {
   set count [expr {int(ceil($length / $repeater_distance))}]
 
   # Repeaters at even steps along the route.
-  $pin disconnect
   set driver_net $net
   for {set step 0} {$step < $count} {incr step} {
     set distance [expr {$length * $step / $count + 1.0}]
@@ -362,7 +382,7 @@ foreach {name gate} $slice_gates {
       }
       set distance [expr {$distance - $leg}]
     }
-    set repeater [new_buffer $clock_drive_buffer clock_slice${index}_repeater_$step $x $y]
+    set repeater [new_buffer $slice_repeater clock_slice${index}_repeater_$step $x $y]
     [$repeater findITerm A] connect $driver_net
     set driver_net [new_clock_net clock_slice${index}_net_$step]
     [$repeater findITerm Y] connect $driver_net
@@ -376,70 +396,82 @@ foreach {name gate} $slice_gates {
     error [format "clock tree: %s clk pin at %.1f ps before any delay" $name $latency]
   }
 
-  set step 0
-  set last ""
-  while {$latency + $step / 2 < $slice_pin_latency} {
-    set previous $latency
-    set last [add_delay $gate $clock_delay_buffer clock_slice${index}_delay]
-    update_arrivals
-    set latency [ss_arrival $sta_pin]
-    set step [expr {$latency - $previous}]
-  }
-  if {$last ne ""} {
-    set latency [trim $last $slice_pin_latency [list ss_arrival $sta_pin]]
-  }
+  set latency [delay_to $gate $slice_pin_latency [list ss_arrival $sta_pin] $clock_delay_buffer clock_slice${index}_delay]
   puts [format "clock tree: %s clk pin at %.1f ps at SS" $name $latency]
   incr index
 }
 
 # CONFIGURATION BANK CLOCKS
-# Each bank's clock pin gets a buffer of its own beside it, fed from the net
-# of its original tree that puts the pin nearest its lead ahead of that
-# tree's mean. Nets within reach of the bank are tried, latest first.
+# The banks sit at the ends of the strip, where every net of their tree is
+# already later than the flops' mean. Each bank's clock pin therefore gets a
+# buffer beside it, fed by a trunk buffer at the root from the net of its
+# gate's delay chain that puts the pin nearest its lead ahead of the mean.
+# The chain's nets are ranked by their arrival and the three nearest are tried.
+proc chain_nets {driver root} {
+  set block [ord::get_db_block]
+  set nets {}
+  set net [driver_net $driver]
+  while {1} {
+    lappend nets $net
+    if {[$net getName] eq $root} break
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      error "clock tree: the delay chain of [$driver getName] ends at [$net getName], not $root"
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [ss_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
 foreach {name entry} $bank_pins {
   lassign $entry pin root
-  if {![dict exists $tree_sinks $root]} {
+  set position [lsearch $tree_roots $root]
+  if {$position < 0} {
     error "clock tree: bank $name was clocked from $root, which has no tree"
   }
+  set driver [lindex $drivers $position]
+  set label clock_bank_[string map {. _} $name]
   lassign [pin_xy $pin] pin_x pin_y
-  set buffer [new_buffer $clock_delay_buffer clock_bank_[string map {. _} $name] \
-    [expr {$pin_x - $macro_halo - 1.5}] $pin_y]
-  set output [new_clock_net clock_bank_[string map {. _} $name]_net]
+  set buffer [new_buffer $clock_delay_buffer $label [expr {$pin_x - $macro_halo - 1.5}] $pin_y]
+  set output [new_clock_net ${label}_net]
   [$buffer findITerm Y] connect $output
   $pin connect $output
+  set box [$driver getBBox]
+  set trunk [new_buffer $clock_drive_buffer ${label}_trunk [microns [$box xMax]] [microns [$box yMax]]]
+  set trunk_net [new_clock_net ${label}_trunk_net]
+  [$trunk findITerm Y] connect $trunk_net
+  [$buffer findITerm A] connect $trunk_net
+
   set target [expr {[tree_mean $root] - $bank_lead}]
-  set candidates {}
-  dict for {net_name owner} $tree_nets {
-    if {$owner ne $root} continue
-    set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [pin_xy $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance <= $repeater_distance} {
-      lappend candidates [list $distance $net]
-    }
-  }
-  if {![llength $candidates]} {
-    error "clock tree: no net of $root within $repeater_distance um of bank $name"
-  }
   set sta_pin [get_pins $name/clk]
+  set nets [chain_nets $driver $root]
+  [$trunk findITerm A] connect [lindex $nets 0]
+  update_arrivals
+  set offset [expr {[ss_arrival $sta_pin] - [net_arrival [lindex $nets 0]]}]
+  set ranked [lsort -real -index 0 [lmap net $nets {list [expr {abs([net_arrival $net] + $offset - $target)}] $net}]]
   set best {}
-  foreach candidate [lsort -real -index 0 $candidates] {
+  foreach candidate [lrange $ranked 0 2] {
     set net [lindex $candidate 1]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $net
     update_arrivals
     set latency [ss_arrival $sta_pin]
     if {$best eq "" || abs($latency - $target) < [lindex $best 0]} {
-      set best [list [expr {abs($latency - $target)}] $net $latency]
+      set best [list [expr {abs($latency - $target)}] $net]
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 1]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect [lindex $best 1]
   set latency [trim $buffer $target [list ss_arrival $sta_pin]]
   puts [format "clock tree: bank %s clock pin at %.1f ps from %s, target %.1f ps" \
     $name $latency [[lindex $best 1] getName] $target]
@@ -451,9 +483,9 @@ check_placement -verbose
 # TREE FIGURES
 # Gate distances from the root, every tree's spread and the slice pins.
 proc clock_figures {} {
-  global tree_roots tree_sinks slice_gates bank_pins root gate_reach slice_pin_spread
+  global tree_roots tree_sinks slice_gates bank_pins clock_root gate_reach slice_pin_spread
   update_arrivals
-  lassign [pin_xy [$root findITerm Y]] root_x root_y
+  lassign [pin_xy [$clock_root findITerm Y]] root_x root_y
   foreach gate [dict values $slice_gates] {
     lassign [pin_xy [$gate findITerm CLK]] x y
     set distance [expr {hypot($x - $root_x, $y - $root_y)}]
@@ -481,12 +513,17 @@ proc clock_figures {} {
 }
 clock_figures
 
+# The tree alone is saved for study, with the worst path before repair.
+write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
+
 # TIMING AGAINST THE BUILT TREE
 # The port budgets count from the mean register arrival, so the SDC is read
 # again now that the tree exists.
 read_constraints flow/bac_top/constraints.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_tns -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 

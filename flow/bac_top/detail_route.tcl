@@ -6,9 +6,8 @@ read_constraints flow/bac_top/constraints.sdc
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-set route_arguments [list -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt -verbose 1]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set route_arguments [list -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # ANTENNAS

@@ -17,7 +17,10 @@ if {$slice eq "NULL"} {
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set core_width [snap_up [expr {$strip_width + 2 * $slice_width + $channel_width}] $grid_x]
-set core_height [snap_up [expr {2 * $slice_height + $spine_width}] $grid_y]
+# The spine is a whole number of row pairs no wider than its limit; the
+# slice height is itself a whole number of rows.
+set spine_rows [expr {int(floor($spine_width / $grid_y + 1e-9))}]
+set core_height [snap_up [expr {2 * $slice_height + $spine_rows * $grid_y}] $grid_y]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

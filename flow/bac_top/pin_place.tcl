@@ -32,9 +32,11 @@ proc ports_matching {patterns} {
 
 # CLOCK
 # clk is on the west edge at the middle of the spine, where the root stands.
+# It takes the shape of the other M4 pins, 0.084 um along the track, since a
+# pin one wire wide across the track gave the router no access point.
 set track 0.048
 set clock_y [expr {round(($spine_middle - 0.012) / $track) * $track + 0.012}]
-place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.024 0.24} -force_to_die_boundary
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.084 0.024} -force_to_die_boundary
 
 # WEST EDGE
 # Each group takes its share of the edge's height. clk is already placed, so

@@ -76,7 +76,7 @@ SLICE_VIEW = env STAGE_INPUT=$(TOP_SLICE_SOURCE) STAGE_OUTPUT=$(1) VIEW_CORNER=$
 
 .PHONY: top-slice-views top-synth top-floorplan top-macros top-pins top-pdn top-taps \
   top-bumps top-scan top-global-place top-place-repair top-report top-cts top-grt top-congestion top-route \
-  top-fill top-final top-gds top-final-report top-flat-timing top-signoff top-clean
+  top-fill top-final top-gds top-image top-final-report top-flat-timing top-signoff top-clean
 
 top-synth:
 	@if [ -z "$(strip $(TOP_RTL))" ]; then echo "top-synth: no RTL sources for bac_top"; exit 1; fi
@@ -226,6 +226,12 @@ top-final-report: top-gds
 	    $(call TOP_OPENROAD,$(BAC_TOP_FINAL_ODB),$(BAC_TOP_FINAL_REPORT),report_final)
 	@cat $(BAC_TOP_FINAL_REPORT)
 
+# LAYOUT PICTURE
+BAC_TOP_IMAGE := runs/bac_top.png
+top-image: top-gds
+	klayout -zz -rd gds=$(BAC_TOP_GDS) -rd layers=$(TOP_PLATFORM)/KLayout/asap7.lyp \
+	  -rd png=$(BAC_TOP_IMAGE) -rd width=800 -r flow/bac_top/layout_image.py
+
 # FLAT TIMING
 # Both levels' final netlists and SPEF in sta, one session a mode, each with
 # the slow and the fast corner.
@@ -235,7 +241,7 @@ TOP_FLAT = env FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUTPUT=$(BAC_TOP_FLAT_REPORT)_$
   FLAT_TOP_NETLIST=$(BAC_TOP_NETLIST) FLAT_TOP_SPEF=$(BAC_TOP_SPEF) \
   FLAT_SLICE_NETLIST=$(BAC_SLICE_NETLIST) FLAT_SLICE_SPEF=$(BAC_SLICE_SPEF) \
   sta -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
-top-flat-timing:
+top-flat-timing: top-final $(TOP_SLICE_DEPS)
 	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_func.txt $(BAC_TOP_BUILD)/logs/7_flat_func.log \
 	  $(TOP_FLAT_INPUTS) constraints/bac_top_func.sdc -- $(call TOP_FLAT,func,constraints/bac_top_func.sdc)
 	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_shift.txt $(BAC_TOP_BUILD)/logs/7_flat_shift.log \
@@ -244,7 +250,8 @@ top-flat-timing:
 
 # SIGN-OFF
 # The top's levels check needs the slice's own whole run first.
-top-signoff: top-final-report
+TOP_SIGNOFF_DEPS ?= $(if $(filter routed,$(TOP_SLICE_VIEWS_FROM)),slice-signoff)
+top-signoff: top-final-report $(TOP_SIGNOFF_DEPS)
 	$(SIGNOFF) run -j $(FLOW_THREADS) signoff/bac_top.toml --out $(BAC_TOP_SIGNOFF)
 SIGNOFF_TARGETS += top-signoff top-flat-timing
 

@@ -89,13 +89,14 @@ set top_latency 460
 set slice_pin_latency 210
 set slice_pin_spread 10
 set bank_lead 20
-set repeater_distance 40.0
+set slice_repeater BUFx16f_ASAP7_75t_L
+set repeater_distance 70.0
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set leaf_tolerance 10.0
 set leaf_step 15.0
 # Trimming sizes for the last buffer of each chain, a few ps apart.
 set trim_buffers {}
-foreach size {2 3 4 5 6f 8 10 12} {
+foreach size {3 4 5} {
   foreach flavour {L R} {
     lappend trim_buffers BUFx${size}_ASAP7_75t_$flavour
   }

@@ -44,22 +44,24 @@ proc stitch_scan_chains {} {
       set driver [[$inst findITerm QN] getNet]
     }
 
-    # The RTL ties the chain's output low, or an earlier stitch left a chain end on it.
+    # The RTL ties the chain's output low, perhaps behind a buffer, or an
+    # earlier stitch left a chain end on it. A tie and its buffers are removed,
+    # or the netlist would keep a second driver on a net of the port's name.
     set old [$output_port getNet]
     if {$old ne $driver} {
       if {$old ne "NULL"} {
         $output_port disconnect
-        if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-          set tie [[lindex [$old getITerms] 0] getInst]
-          if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-          }
-        }
-        if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 0} {
-          odb::dbNet_destroy $old
-        }
       }
       $output_port connect $driver
+      while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+        set cell [[lindex [$old getITerms] 0] getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} break
+        set input [expr {[string match BUF* $master] ? [[$cell findITerm A] getNet] : "NULL"}]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $old
+        set old $input
+      }
     }
     lappend lengths [expr {$last - $first + 1}]
   }
