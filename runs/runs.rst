@@ -199,6 +199,15 @@ with parasitics extracted from the layout, hold then after repair.
      - not run
      - not run
      - not placed
+   * - :doc:`top_07_clock_tree`
+     - ``bac_top``
+     - clock tree, global route
+     - -123.1 (-118.1 global route)
+     - -2695.3 (-2437.3 global route)
+     - +9.0 (+2.4 global route)
+     - global route 0
+     - not run
+     - 33313 (85%)
 
 Area is standard cells, taps and macros, with the utilization of the core in
 parentheses. The RTL changed between runs 01 and 04 while it was being
@@ -210,3 +219,6 @@ configuration banks, and the slice's abstract and timing models written from
 its placed database with ideal clocks, so their figures are estimates. The
 global-route figures time the same database on the parasitics of a global
 route that is not kept. The top's RTL changed before runs 02 and 04.
+From run 07 on, the top is built on the routed slice's hand-off views, with
+``NUM_CLASSES`` at 4, its clocks propagated through the built tree, and the
+global-route figures read on the kept global route after its repair.
