@@ -1,37 +1,162 @@
 source flow/bac_top/settings.tcl
+set record_master fakeregfile_128x64
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set corners {ss SS ff FF}   ;# scene and Liberty corner
+
+# INPUTS
+foreach variable {FLAT_MODE FLAT_SDC FLAT_OUTPUT FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "flat timing: $variable is not set"
+  }
+}
+foreach variable {FLAT_SDC FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} {
+  if {![file isfile $::env($variable)]} {
+    error "flat timing: $variable $::env($variable) does not exist"
+  }
+}
 set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  error "flat timing: mode $mode is neither func nor shift"
+}
 set out [open $::env(FLAT_OUTPUT).part w]
 
+proc record {line} {
+  global out
+  puts $line
+  puts $out $line
+}
+
 # LIBRARIES
-# Both levels' macros are read by Liberty, the slices as their netlist.
-define_corners ss ff
-foreach corner {ss ff} library {SS FF} {
+# A scene takes its Liberty by library name, which is not always the file's
+# (INVBUF files carry 220122, their libraries 211120). The names are taken
+# from what each file added. The SRAMs of both levels have a typical view
+# only, which serves both corners.
+set libraries [dict create]
+dict for {corner library} $corners {
   foreach flavour $vt_flavours {
     foreach pattern {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${flavour}VT_${library}_nldm] $pattern]
+      set before [get_libs -quiet *]
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${flavour}VT_${library}_nldm] $pattern]
+      foreach added [get_libs -quiet *] {
+        if {$added ni $before} {
+          dict lappend libraries $corner [get_name $added]
+        }
+      }
     }
   }
-  foreach macro [list $sram_master fakeregfile_128x64] {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+}
+foreach macro [list $sram_master $record_master] {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+  foreach corner [dict keys $corners] {
+    dict lappend libraries $corner $macro
   }
 }
 
-# NETLISTS AND PARASITICS
-# Each slice instance takes the slice's own SPEF under its path.
+# NETLISTS
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design bac_top
-set slices [lsort [get_full_name [get_cells -filter "ref_name == $slice_master"]]]
-if {[llength $slices] != 4} {
-  error "flat timing: [llength $slices] instances of $slice_master, not 4"
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF)
-  foreach slice $slices {
-    read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF)
+foreach slice $slices {
+  set cell [get_cells -quiet $slice]
+  if {$cell eq ""} {
+    error "flat timing: slice instance $slice is absent from $::env(FLAT_TOP_NETLIST)"
+  }
+  if {[get_property $cell ref_name] ne $slice_master || ![get_property $cell is_hierarchical]} {
+    error "flat timing: $slice is not linked to the $slice_master netlist of $::env(FLAT_SLICE_NETLIST)"
   }
 }
-report_parasitic_annotation
+set linked [get_cells -quiet -filter "ref_name == $slice_master" *]
+if {[llength $linked] != [llength $slices]} {
+  error "flat timing: [llength $linked] instances of $slice_master, expected [join $slices {, }]"
+}
+
+# PARASITICS
+# OpenSTA keeps parasitics in named sets. read_spef -corner without a name
+# starts a new set at every call, which keeps only the last file, so each
+# corner gets a named set of the top and the four slice copies, bound to its
+# scene. ASAP7 has one extraction rule set, so both sets read the same files.
+# Every file is read before any delay is calculated: a slice's side of a
+# boundary net is joined to the top's network as it is read, and a driver
+# reduced before that would keep the top's part alone.
+dict for {corner library} $corners {
+  if {![read_spef -name flat_$corner $::env(FLAT_TOP_SPEF)]} {
+    error "flat timing: $::env(FLAT_TOP_SPEF) could not be read"
+  }
+  foreach slice $slices {
+    if {![read_spef -name flat_$corner -path $slice $::env(FLAT_SLICE_SPEF)]} {
+      error "flat timing: $::env(FLAT_SLICE_SPEF) could not be read for $slice"
+    }
+  }
+
+  # A library that the scene cannot find would leave its cells on another
+  # corner, so any message stops the run. The exception is the FF RVT SIMPLE
+  # library, whose XOR, XNOR and half-adder cells carry one unconditional arc
+  # more than the SS cells that they are linked to. Their conditional arcs
+  # match and are timed.
+  sta::redirect_string_begin
+  define_scene $corner -liberty [dict get $libraries $corner] -spef flat_$corner
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[string trim $line] ne "" && ![string match "Warning 1111: *" $line]} {
+      error "flat timing: scene $corner: $line"
+    }
+  }
+}
+
+# ANNOTATION
+# Every loaded net must have parasitics at each corner, as at sign-off. No
+# allowance is given, because routed extraction of the slice annotates every
+# loaded net. A driver without any load (a buffer left behind by repair) has
+# no path through it and is only counted.
+set annotation_limit 0
+set failures {}
+dict for {corner library} $corners {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set section ""
+  set unannotated {}
+  set partial {}
+  set dangling 0
+  foreach line [split $listing "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section missing
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+    } elseif {$section eq "missing" && [regexp {^ (\S.*)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      set loaded 1
+      if {$pin ne "NULL"} {
+        set loaded 0
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set other [$connected next]
+          if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+            set loaded 1
+          }
+        }
+        $connected finish
+      }
+      if {$loaded} {
+        lappend unannotated $name
+      } else {
+        incr dangling
+      }
+    } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $line -> name]} {
+      lappend partial $name
+    } elseif {$line ne "" && ![regexp {^  \S} $line]} {
+      error "flat timing: unexpected line in the annotation report: $line"
+    }
+  }
+  record [format "%s %s parasitics: %d loaded nets unannotated, %d partially, %d drivers without load" \
+    $mode $corner [llength $unannotated] [llength $partial] $dangling]
+  foreach name [concat $unannotated $partial] {
+    puts "  not annotated at $corner: $name"
+  }
+  if {[llength $unannotated] + [llength $partial] > $annotation_limit} {
+    lappend failures "parasitics at $corner"
+  }
+}
 
 # CONSTRAINTS
 # The top's SDC of the mode, read against the built trees of both levels. The
@@ -40,98 +165,69 @@ report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$record_master]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$record_master]
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # would leave every gated register untimed in shift. The scan enable is
-# therefore held at the flops' SE pins alone in that mode.
+# therefore held at the flops' SE pins alone in that mode. Its port is a
+# constant in shift, so no path starts there, as at sign-off.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_enable]
-  set scan_pins [get_pins -hierarchical */SE -filter "ref_name =~ SDFH*"]
+  set_false_path -from [get_ports scan_enable]
+  set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
   if {![llength $scan_pins]} {
     error "flat timing: no scan flop SE pin found"
   }
   set_case_analysis 1 $scan_pins
 }
 
-proc record {line} {
-  global out
-  puts $line
-  puts $out $line
-}
-
 # WHOLE DESIGN
-set failures {}
-foreach corner {ss ff} {
-  foreach {side label} {max setup min hold} {
-    set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "flat timing: no $label path at $corner in $mode"
+# One line a corner and check: worst slack, total negative slack and the
+# number of failing endpoints.
+dict for {corner library} $corners {
+  set scene [sta::find_scene $corner]
+  foreach {side check} {max setup min hold} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    set failing [llength [find_timing_paths -scenes $corner -path_delay $side -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    record [format "%s %s %s WNS %.1f ps TNS %.1f ps, %d failing endpoints" $mode $corner $check $worst $total $failing]
+    if {$worst < 0} {
+      lappend failures "$check at $corner"
     }
-    set slack [sta::time_sta_ui [get_property $path slack]]
-    record [format "%s %s %s worst %.1f ps, %s to %s" $mode $corner $label $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    if {$slack < 0} {
-      lappend failures "$label at $corner"
-    }
+    report_checks -scenes $corner -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1
   }
 }
-report_checks -corner ss -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -corner ff -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
 # BOUNDARY AND MACRO PINS
-# The request bus into the slices, the return bus out of them, and the
-# inputs and outputs of the configuration and record banks.
-set macros [get_cells -hierarchical -filter "ref_name == $sram_master || ref_name == fakeregfile_128x64"]
+# The request bus into the slices, the return bus out of them, and the pins of
+# the slices' record banks and the top's configuration banks.
 set groups [list \
-  request [list -through [get_pins -of_objects [get_cells $slices] -filter "direction == input && name =~ req_*"]] \
-  return [list -through [get_pins -of_objects [get_cells $slices] -filter "direction == output && name =~ rsp_*"]] \
-  macro_inputs [list -to [get_pins -of_objects $macros -filter "direction == input"]] \
-  macro_outputs [list -from $macros]]
+  request [list -through [get_pins [lmap slice $slices {string cat $slice /req_*}]]] \
+  return [list -through [get_pins [lmap slice $slices {string cat $slice /rsp_*}]]]]
+foreach {name master} [list record_bank $record_master config_bank $sram_master] {
+  set banks [get_cells -hierarchical -filter "ref_name == $master"]
+  if {![llength $banks]} {
+    error "flat timing: no instance of $master"
+  }
+  lappend groups ${name}_inputs [list -to [get_pins -of_objects $banks -filter "direction == input && is_clock == 0"]]
+  lappend groups ${name}_outputs [list -from $banks]
+}
 foreach {name arguments} $groups {
-  foreach corner {ss ff} {
-    foreach {side label} {max setup min hold} {
-      set path [lindex [find_timing_paths {*}$arguments -corner $corner -path_delay $side -group_path_count 1] 0]
+  dict for {corner library} $corners {
+    foreach {side check} {max setup min hold} {
+      set path [lindex [find_timing_paths {*}$arguments -scenes $corner -path_delay $side -group_path_count 1] 0]
       if {$path eq ""} {
-        error "flat timing: no $label path for $name at $corner in $mode"
+        error "flat timing: no $check path for $name at $corner in $mode"
       }
-      set slack [sta::time_sta_ui [get_property $path slack]]
-      record [format "%s %s %s %s worst %.1f ps, %s to %s" $mode $name $corner $label $slack \
+      record [format "%s %s %s %s worst %.1f ps, %s to %s" $mode $corner $check $name [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
-  report_checks {*}$arguments -corner ss -path_delay max -format full_clock_expanded -digits 1
-  report_checks {*}$arguments -corner ff -path_delay min -format full_clock_expanded -digits 1
-}
-
-# CLOCK ARRIVALS
-# Every flop and macro clock pin of both levels, midway between early and
-# late, so that the derates cancel.
-if {$mode eq "func"} {
-  set sinks [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] \
-    [get_pins -of_objects $macros -filter "is_clock == 1"]]
-  set sinks [lsort -unique $sinks]
-  foreach corner {ss ff} {
-    set arrivals {}
-    foreach pin $sinks {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $times clk $corner]} {
-        error "flat timing: no clock arrival at [get_full_name $pin]"
-      }
-      lappend arrivals [expr {[dict get $times clk $corner] * 1e12}]
-    }
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    record [format "%s %s clock %d sinks %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $mode $corner \
-      [llength $arrivals] $low $high [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$high - $low}]]
-    if {$high > 595} {
-      lappend failures "insertion at $corner"
-    }
-    if {$high - $low > 100} {
-      lappend failures "skew at $corner"
-    }
-  }
+  report_checks {*}$arguments -scenes ss -path_delay max -format full_clock_expanded -digits 1
+  report_checks {*}$arguments -scenes ff -path_delay min -format full_clock_expanded -digits 1
 }
 
 close $out

@@ -48,6 +48,19 @@ gds = "build/bac_slice/6_final.gds"
 report = "build/bac_slice/signoff_full/report.json"
 lib = { slow = "$slice_views/bac_slice_ss.lib", typical = "$slice_views/bac_slice_tt.lib", fast = "$slice_views/bac_slice_ff.lib" }
 
+# Slice k owns queues 1024k to 1024k + 1023, so the two upper bits of its
+# channel's spill queue ID are fixed.
+[[allow]]
+what = "constant_output"
+names = ["spill_queue[10]", "spill_queue[11]", "spill_queue[22]", "spill_queue[23]",
+  "spill_queue[34]", "spill_queue[35]", "spill_queue[46]", "spill_queue[47]"]
+reason = "each spill channel serves one slice, whose queue IDs share their two upper bits"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are 4-byte aligned byte addresses, and bits 1:0 are ignored"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

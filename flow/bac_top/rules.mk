@@ -15,6 +15,7 @@ BAC_TOP_CTS_ODB := $(BAC_TOP_BUILD)/4_1_cts.odb
 BAC_TOP_GRT_ODB := $(BAC_TOP_BUILD)/5_1_grt.odb
 BAC_TOP_ROUTE_ODB := $(BAC_TOP_BUILD)/5_2_route.odb
 BAC_TOP_FILL_ODB := $(BAC_TOP_BUILD)/5_3_fill.odb
+BAC_TOP_ECO_ODB := $(BAC_TOP_BUILD)/5_4_eco.odb
 BAC_TOP_FINAL_ODB := $(BAC_TOP_BUILD)/6_final.odb
 BAC_TOP_GDS := $(BAC_TOP_BUILD)/6_final.gds
 BAC_TOP_NETLIST := $(BAC_TOP_BUILD)/6_final.v
@@ -76,7 +77,7 @@ SLICE_VIEW = env STAGE_INPUT=$(TOP_SLICE_SOURCE) STAGE_OUTPUT=$(1) VIEW_CORNER=$
 
 .PHONY: top-slice-views top-synth top-floorplan top-macros top-pins top-pdn top-taps \
   top-bumps top-scan top-global-place top-place-repair top-report top-cts top-grt top-congestion top-route \
-  top-fill top-final top-gds top-image top-final-report top-flat-timing top-signoff top-clean
+  top-fill top-eco top-final top-gds top-image top-final-report top-flat-timing top-views top-handoff top-signoff top-clean
 
 top-synth:
 	@if [ -z "$(strip $(TOP_RTL))" ]; then echo "top-synth: no RTL sources for bac_top"; exit 1; fi
@@ -193,11 +194,22 @@ top-fill: top-route
 	  $(BAC_TOP_ROUTE_ODB) $(TOP_SETUP) flow/bac_top/fill.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_ROUTE_ODB),$(BAC_TOP_FILL_ODB),fill)
 
+# ECO
+# The last misses are repaired on the routed database with its extracted
+# parasitics, and only the changed nets are routed again. Extraction runs in
+# a session of its own.
+top-eco: top-fill
+	@scripts/run_stage $(BAC_TOP_ECO_ODB) $(BAC_TOP_BUILD)/logs/5_4_eco.log \
+	  $(BAC_TOP_FILL_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/extract.tcl flow/bac_top/eco.tcl -- \
+	  sh -c '$(call TOP_OPENROAD,$(BAC_TOP_FILL_ODB),$(BAC_TOP_FILL_ODB:.odb=.spef),extract) && \
+	    env $(TOP_REPORTS) STAGE_SPEF=$(BAC_TOP_FILL_ODB:.odb=.spef) \
+	    $(call TOP_OPENROAD,$(BAC_TOP_FILL_ODB),$(BAC_TOP_ECO_ODB),eco)'
+
 # FINAL DATABASE, NETLIST, DEF, SPEF AND GDS
-top-final: top-fill
+top-final: top-eco
 	@scripts/run_stage $(BAC_TOP_FINAL_ODB) $(BAC_TOP_BUILD)/logs/6_final.log \
-	  $(BAC_TOP_FILL_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/final.tcl -- \
-	  $(call TOP_OPENROAD,$(BAC_TOP_FILL_ODB),$(BAC_TOP_FINAL_ODB),final)
+	  $(BAC_TOP_ECO_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/final.tcl -- \
+	  $(call TOP_OPENROAD,$(BAC_TOP_ECO_ODB),$(BAC_TOP_FINAL_ODB),final)
 
 # The slices' own GDS is merged in by name, and the configuration banks have
 # no GDS and stay empty cells.
@@ -232,21 +244,60 @@ top-image: top-gds
 	klayout -zz -rd gds=$(BAC_TOP_GDS) -rd layers=$(TOP_PLATFORM)/KLayout/asap7.lyp \
 	  -rd png=$(BAC_TOP_IMAGE) -rd width=800 -r flow/bac_top/layout_image.py
 
+
 # FLAT TIMING
 # Both levels' final netlists and SPEF in sta, one session a mode, each with
-# the slow and the fast corner.
+# the slow and the fast corner. Both modes run before the target fails.
 TOP_FLAT_INPUTS := $(BAC_TOP_NETLIST) $(BAC_TOP_SPEF) $(BAC_SLICE_NETLIST) $(BAC_SLICE_SPEF) \
   scripts/flat_timing.tcl flow/bac_top/settings.tcl
-TOP_FLAT = env FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUTPUT=$(BAC_TOP_FLAT_REPORT)_$(1).txt \
+TOP_FLAT = env FLAT_MODE=$(1) FLAT_SDC=constraints/bac_top_$(1).sdc FLAT_OUTPUT=$(BAC_TOP_FLAT_REPORT)_$(1).txt \
   FLAT_TOP_NETLIST=$(BAC_TOP_NETLIST) FLAT_TOP_SPEF=$(BAC_TOP_SPEF) \
   FLAT_SLICE_NETLIST=$(BAC_SLICE_NETLIST) FLAT_SLICE_SPEF=$(BAC_SLICE_SPEF) \
   sta -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
 top-flat-timing: top-final $(TOP_SLICE_DEPS)
-	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_func.txt $(BAC_TOP_BUILD)/logs/7_flat_func.log \
-	  $(TOP_FLAT_INPUTS) constraints/bac_top_func.sdc -- $(call TOP_FLAT,func,constraints/bac_top_func.sdc)
-	@scripts/run_stage $(BAC_TOP_FLAT_REPORT)_shift.txt $(BAC_TOP_BUILD)/logs/7_flat_shift.log \
-	  $(TOP_FLAT_INPUTS) constraints/bac_top_shift.sdc -- $(call TOP_FLAT,shift,constraints/bac_top_shift.sdc)
-	@cat $(BAC_TOP_FLAT_REPORT)_func.txt $(BAC_TOP_FLAT_REPORT)_shift.txt
+	@failed=0; \
+	for mode in func shift; do \
+	  scripts/run_stage $(BAC_TOP_FLAT_REPORT)_$$mode.txt $(BAC_TOP_BUILD)/logs/7_flat_$$mode.log \
+	    $(TOP_FLAT_INPUTS) constraints/bac_top_$$mode.sdc -- $(call TOP_FLAT,$$mode) || failed=1; \
+	  if [ -f $(BAC_TOP_FLAT_REPORT)_$$mode.txt ]; then cat $(BAC_TOP_FLAT_REPORT)_$$mode.txt; fi; \
+	done; \
+	exit $$failed
+
+# TIMING VIEWS AND HAND-OFF
+# Each corner is written in a session of its own, with the slices' view of
+# the same corner.
+BAC_TOP_VIEWS := $(BAC_TOP_BUILD)/views
+BAC_TOP_LEF := $(BAC_TOP_VIEWS)/bac_top.lef
+BAC_TOP_LIB_SS := $(BAC_TOP_VIEWS)/bac_top_ss.lib
+BAC_TOP_LIB_TT := $(BAC_TOP_VIEWS)/bac_top_tt.lib
+BAC_TOP_LIB_FF := $(BAC_TOP_VIEWS)/bac_top_ff.lib
+BAC_TOP_SDC_FUNC := $(BAC_TOP_VIEWS)/bac_top_func.sdc
+BAC_TOP_SDC_SHIFT := $(BAC_TOP_VIEWS)/bac_top_shift.sdc
+TOP_VIEW_ENV = STAGE_INPUT=$(BAC_TOP_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SPEF=$(BAC_TOP_SPEF) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
+  SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
+TOP_TIMING_VIEW = env $(call TOP_VIEW_ENV,$(1)) VIEW_CORNER=$(2) $(3) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/views.tcl
+TOP_VIEW_INPUTS := $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_TT) flow/bac_top/views.tcl
+top-views: top-final $(TOP_SLICE_DEPS)
+	@scripts/run_stage $(BAC_TOP_LIB_SS) $(BAC_TOP_BUILD)/logs/7_view_ss.log $(TOP_VIEW_INPUTS) -- \
+	  $(call TOP_TIMING_VIEW,$(BAC_TOP_LIB_SS),SS,VIEW_LEF=$(BAC_TOP_LEF))
+	@scripts/run_stage $(BAC_TOP_LIB_TT) $(BAC_TOP_BUILD)/logs/7_view_tt.log $(TOP_VIEW_INPUTS) -- \
+	  $(call TOP_TIMING_VIEW,$(BAC_TOP_LIB_TT),TT)
+	@scripts/run_stage $(BAC_TOP_LIB_FF) $(BAC_TOP_BUILD)/logs/7_view_ff.log $(TOP_VIEW_INPUTS) -- \
+	  $(call TOP_TIMING_VIEW,$(BAC_TOP_LIB_FF),FF)
+
+TOP_HANDOFF_SDC = env $(call TOP_VIEW_ENV,$(1)) VIEW_SDC=constraints/bac_top_$(2).sdc \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/handoff_sdc.tcl
+top-handoff: top-views top-gds
+	@scripts/run_stage $(BAC_TOP_SDC_FUNC) $(BAC_TOP_BUILD)/logs/7_sdc_func.log \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) flow/bac_top/handoff_sdc.tcl -- \
+	  $(call TOP_HANDOFF_SDC,$(BAC_TOP_SDC_FUNC),func)
+	@scripts/run_stage $(BAC_TOP_SDC_SHIFT) $(BAC_TOP_BUILD)/logs/7_sdc_shift.log \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) constraints/bac_top_shift.sdc flow/bac_top/handoff_sdc.tcl -- \
+	  $(call TOP_HANDOFF_SDC,$(BAC_TOP_SDC_SHIFT),shift)
+	@ls -l $(BAC_TOP_GDS) $(BAC_TOP_LEF) $(BAC_TOP_LIB_SS) $(BAC_TOP_LIB_TT) $(BAC_TOP_LIB_FF) \
+	  $(BAC_TOP_NETLIST) $(BAC_TOP_SPEF) $(BAC_TOP_SDC_FUNC) $(BAC_TOP_SDC_SHIFT)
 
 # SIGN-OFF
 # The top's levels check needs the slice's own whole run first.

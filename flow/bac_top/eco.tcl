@@ -1,0 +1,145 @@
+source flow/bac_top/open.tcl
+source flow/bac_top/checks.tcl
+read_db $::env(STAGE_INPUT)
+read_libraries
+set ::clock_tree_built 1
+read_constraints flow/bac_top/constraints.sdc
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Repair estimates the nets that it changes from placement, and reads the
+# rest from the extracted SPEF.
+read_spef -corner ss $::env(STAGE_SPEF)
+read_spef -corner ff $::env(STAGE_SPEF)
+puts [format "eco: before repair, setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Each signal net by its pins and their places, to find the wires to redo.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# REPAIR
+# Small margins, since these parasitics are the ones that sign-off extracts.
+set eco_setup_margin 10
+set eco_hold_margin 5
+remove_fillers
+set before [net_signatures]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK LEAF SLEW
+# A leaf buffer whose sinks see more than the limit at SS is sized up one
+# step. The tree's other buffers are left as built.
+set eco_clock_slew 75.0
+set clock_steps {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]   ;# ps, the SDC's unit
+  if {$slew <= $eco_clock_slew} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if {![regexp {^(BUF[^_]+)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> size flavour]} continue
+  set step [lsearch $clock_steps $size]
+  if {$step < 0 || $step == [llength $clock_steps] - 1} continue
+  set bigger [lindex $clock_steps [expr {$step + 1}]]_ASAP7_75t_$flavour
+  puts [format "eco: clock pin %s at %.1f ps, %s sized to %s" [get_full_name $pin] $slew [$inst getName] $bigger]
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+
+# Only new and resized cells move: the others are locked while the placer
+# legalizes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {20 4}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts [format "eco: after repair, setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# A net whose pins changed or moved loses its old wires, and is routed again.
+set redone 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr redone
+  }
+}
+puts "eco: $redone nets to route again"
+
+# GLOBAL ROUTE
+# A full global route gives guides to the new nets. The detailed router keeps
+# the wires that are still in place.
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route
+
+# DETAILED ROUTE AND FILL
+# The router can stop on a pin with no access point (DRT-1231) on a net that
+# repair did not touch, next to a moved cell. That net loses its wires too,
+# and the router starts again.
+set route_command "detailed_route -output_drc $::env(STAGE_REPORTS)/5_4_eco_drc.rpt -verbose 1"
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {tee -variable route_log $route_command} message]} break
+  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $message
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  puts "eco: no access point at $inst_name/$pin_name, [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set violations [detailed_route_num_drvs]
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+puts "eco: $violations routing violations"
+if {$violations > 0 || ![design_is_routed]} {
+  error "eco: routing is not clean, see $::env(STAGE_REPORTS)/5_4_eco_drc.rpt"
+}
+report_design_area
+write_db $::env(STAGE_OUTPUT)
