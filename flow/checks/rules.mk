@@ -22,28 +22,42 @@ CHECK_SLICE_UTILIZATION := 52 2
 
 # INPUTS
 # The final databases, netlists and parasitics of both levels. With
-# CHECK_VIEWS=odb, the netlists and estimated parasitics are written from
-# CHECK_SLICE_DB and CHECK_TOP_DB instead, for example from the databases
-# after clock tree synthesis.
+# CHECK_VIEWS=odb, the top's netlist and parasitics are written from
+# CHECK_TOP_DB instead, for example from its database after clock tree
+# synthesis, and the parasitics are estimated from the placement. The slice
+# keeps its final views unless CHECK_SLICE_VIEWS=odb.
 CHECK_SLICE_DB ?= $(BAC_SLICE_FINAL_ODB)
 CHECK_TOP_DB ?= $(or $(BAC_TOP_FINAL_ODB),build/bac_top/6_final.odb)
+CHECK_WRITE_VIEWS = env CHECK_DB=$< CHECK_NETLIST_OUT=$@ CHECK_SPEF_OUT=$(basename $@).spef \
+  $(CHECK_OPENROAD) scripts/checks/write_views.tcl
+CHECK_VIEW_FILES :=
 ifeq ($(CHECK_VIEWS),odb)
-CHECK_SLICE_NETLIST := $(CHECKS_BUILD)/views/bac_slice.v
-CHECK_SLICE_SPEF := $(CHECKS_BUILD)/views/bac_slice.spef
-CHECK_TOP_NETLIST := $(CHECKS_BUILD)/views/bac_top.v
-CHECK_TOP_SPEF := $(CHECKS_BUILD)/views/bac_top.spef
-CHECK_VIEW_DEPENDENCY := check-views
+CHECK_TOP_NETLIST := $(CHECKS_BUILD)/views/$(basename $(notdir $(CHECK_TOP_DB)))/bac_top.v
+CHECK_TOP_SPEF := $(basename $(CHECK_TOP_NETLIST)).spef
+CHECK_VIEW_FILES += $(CHECK_TOP_NETLIST)
+$(CHECK_TOP_NETLIST): $(CHECK_TOP_DB) scripts/checks/write_views.tcl
+	@rm -f $@; ( $(call run_check,$(basename $@).log,$(CHECK_WRITE_VIEWS)) ) || { rm -f $@; exit 1; }
 else
-CHECK_SLICE_NETLIST ?= $(BAC_SLICE_NETLIST)
-CHECK_SLICE_SPEF ?= $(BAC_SLICE_SPEF)
 CHECK_TOP_NETLIST ?= $(or $(BAC_TOP_NETLIST),build/bac_top/6_final.v)
 CHECK_TOP_SPEF ?= $(or $(BAC_TOP_SPEF),build/bac_top/6_final.spef)
 endif
+ifeq ($(CHECK_SLICE_VIEWS),odb)
+CHECK_SLICE_NETLIST := $(CHECKS_BUILD)/views/$(basename $(notdir $(CHECK_SLICE_DB)))/bac_slice.v
+CHECK_SLICE_SPEF := $(basename $(CHECK_SLICE_NETLIST)).spef
+CHECK_VIEW_FILES += $(CHECK_SLICE_NETLIST)
+$(CHECK_SLICE_NETLIST): $(CHECK_SLICE_DB) scripts/checks/write_views.tcl
+	@rm -f $@; ( $(call run_check,$(basename $@).log,$(CHECK_WRITE_VIEWS)) ) || { rm -f $@; exit 1; }
+else
+CHECK_SLICE_NETLIST ?= $(BAC_SLICE_NETLIST)
+CHECK_SLICE_SPEF ?= $(BAC_SLICE_SPEF)
+endif
+CHECK_VIEW_DEPENDENCY := $(if $(CHECK_VIEW_FILES),check-views)
 CHECK_FLAT := CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
   CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF)
 
 # Each check runs its bad case first, which must fail and print the line
-# that names its fault. Arguments: log, expected line, command.
+# that names its fault with a figure, not some other failure. Arguments:
+# log, expected line, command.
 define expect_failure
 mkdir -p $(dir $(1)); \
 if $(3) > $(1) 2>&1; then echo "$(1): the bad case passed"; exit 1; fi; \
@@ -77,19 +91,13 @@ checks:
 	echo "checks passed"
 
 # NETLISTS AND PARASITICS FROM DATABASES
-check-views:
-	@$(call run_check,$(CHECKS_BUILD)/views/bac_slice.log,env CHECK_DB=$(CHECK_SLICE_DB) \
-	  CHECK_NETLIST_OUT=$(CHECKS_BUILD)/views/bac_slice.v CHECK_SPEF_OUT=$(CHECKS_BUILD)/views/bac_slice.spef \
-	  $(CHECK_OPENROAD) scripts/checks/write_views.tcl)
-	@$(call run_check,$(CHECKS_BUILD)/views/bac_top.log,env CHECK_DB=$(CHECK_TOP_DB) \
-	  CHECK_NETLIST_OUT=$(CHECKS_BUILD)/views/bac_top.v CHECK_SPEF_OUT=$(CHECKS_BUILD)/views/bac_top.spef \
-	  $(CHECK_OPENROAD) scripts/checks/write_views.tcl)
+check-views: $(CHECK_VIEW_FILES)
 
 # INSERTION DELAY AND SKEW
 # Flat over both levels, one sta session for each corner.
 check-insertion: $(CHECK_VIEW_DEPENDENCY)
 	@failed=0; \
-	( $(call expect_failure,$(CHECKS_BUILD)/insertion/slow_slice.log,^FAIL skew/SS,\
+	( $(call expect_failure,$(CHECKS_BUILD)/insertion/slow_slice.log,^FAIL skew/SS: [0-9.]* ps over both levels,\
 	  env $(CHECK_FLAT) CHECK_SDC=$(CHECK_SDC_FUNC) CHECK_CORNER=SS CHECK_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) \
 	  CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) CHECK_CASE=tests/cases/checks_insertion_slow_slice.tcl \
 	  $(CHECK_STA) scripts/checks/clock_insertion.tcl) ) || failed=1; \
@@ -103,7 +111,7 @@ check-insertion: $(CHECK_VIEW_DEPENDENCY)
 # HOLD-BUFFER AREA AND SLVT SHARE
 check-hold-area:
 	@failed=0; \
-	( $(call expect_failure,$(CHECKS_BUILD)/hold_area/buffers.log,^FAIL hold_area/bac_slice,\
+	( $(call expect_failure,$(CHECKS_BUILD)/hold_area/buffers.log,^FAIL hold_area/bac_slice: [0-9]* hold buffers,\
 	  env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_HOLD_AREA_LIMIT=$(CHECK_HOLD_AREA_LIMIT) \
 	  CHECK_CASE=tests/cases/checks_hold_area_buffers.tcl $(CHECK_OPENROAD) scripts/checks/hold_area.tcl) ) || failed=1; \
 	( $(call run_check,$(CHECKS_BUILD)/hold_area/bac_slice.log,env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) \
@@ -114,7 +122,7 @@ check-hold-area:
 
 check-slvt:
 	@failed=0; \
-	( $(call expect_failure,$(CHECKS_BUILD)/slvt/swap.log,^FAIL slvt/bac_slice,\
+	( $(call expect_failure,$(CHECKS_BUILD)/slvt/swap.log,^FAIL slvt/bac_slice: [0-9]* of,\
 	  env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_SLVT_LIMIT=$(CHECK_SLVT_LIMIT) \
 	  CHECK_CASE=tests/cases/checks_slvt_swap.tcl $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl) ) || failed=1; \
 	( $(call run_check,$(CHECKS_BUILD)/slvt/bac_slice.log,env CHECK_LEVEL=bac_slice CHECK_DB=$(CHECK_SLICE_DB) \
@@ -136,7 +144,7 @@ check-idle-power: $(CHECK_VIEW_DEPENDENCY)
 	( $(call run_check,$(CHECK_POWER_BUILD)/simulate.log,$(PYTHON) scripts/checks/idle_power.py simulate \
 	  --build $(CHECK_POWER_BUILD) --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
 	  --models $(CHECK_MODELS) --threads $(CHECK_THREADS)) ) || failed=1; \
-	( $(call expect_failure,$(CHECK_POWER_BUILD)/open_gates.log,^FAIL idle_power,\
+	( $(call expect_failure,$(CHECK_POWER_BUILD)/open_gates.log,^FAIL idle_power: idle,\
 	  $(CHECK_POWER_MEASURE) --case tests/cases/checks_idle_power_open_gates.tcl) ) || failed=1; \
 	( $(call run_check,$(CHECK_POWER_BUILD)/measure.log,$(CHECK_POWER_MEASURE)) ) || failed=1; \
 	grep -E "^(full|idle):" $(CHECK_POWER_BUILD)/measure.log; \
@@ -149,9 +157,9 @@ CHECK_OUTLINE_TOP := env CHECK_LEVEL=bac_top CHECK_DB=$(CHECK_TOP_DB) CHECK_ASPE
   CHECK_CHANNEL_LIMIT=$(CHECK_CHANNEL_LIMIT) CHECK_SIGNAL_LAYERS="M1 M7" CHECK_SUPPLY_TOP_LAYER=M9
 check-outline:
 	@failed=0; \
-	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_slice.log,^FAIL signal_layers/bac_slice,\
+	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_slice.log,^FAIL signal_layers/bac_slice: [0-9]* routed,\
 	  $(CHECK_OUTLINE_SLICE) CHECK_CASE=tests/cases/checks_outline_faults.tcl $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
-	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_top.log,^FAIL channels,\
+	( $(call expect_failure,$(CHECKS_BUILD)/outline/faults_bac_top.log,^FAIL channels: vertical,\
 	  $(CHECK_OUTLINE_TOP) CHECK_CASE=tests/cases/checks_outline_faults.tcl $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
 	( $(call run_check,$(CHECKS_BUILD)/outline/bac_slice.log,$(CHECK_OUTLINE_SLICE) \
 	  $(CHECK_OPENROAD) scripts/checks/outline.tcl) ) || failed=1; \
@@ -169,7 +177,7 @@ check-four-state:
 	@rm -rf $(CHECK_FOUR_STATE)/sticky_ready && mkdir -p $(CHECK_FOUR_STATE)/sticky_ready && cp -r rtl $(CHECK_FOUR_STATE)/sticky_ready/
 	@patch -s -d $(CHECK_FOUR_STATE)/sticky_ready -p1 < tests/cases/checks_four_state_sticky_ready.patch
 	@failed=0; \
-	( $(call expect_failure,$(CHECK_FOUR_STATE)/sticky_ready.log,^FAIL four_state,\
+	( $(call expect_failure,$(CHECK_FOUR_STATE)/sticky_ready.log,^FAIL four_state: a control output was unknown,\
 	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/sticky_ready/sim.vvp -s four_state_tb \
 	    $(addprefix $(CHECK_FOUR_STATE)/sticky_ready/,$(TOP_RTL)) $(CHECK_FOUR_STATE_SOURCES) && \
 	    vvp -n $(CHECK_FOUR_STATE)/sticky_ready/sim.vvp > $(CHECK_FOUR_STATE)/sticky_ready/sim.out; \
@@ -187,7 +195,7 @@ CHECK_SCAN := $(CHECKS_BUILD)/scan_shift
 check-scan-shift: $(CHECK_VIEW_DEPENDENCY)
 	@mkdir -p $(CHECK_SCAN)/cut; \
 	failed=0; \
-	( $(call expect_failure,$(CHECK_SCAN)/cut.log,^FAIL shift/4,\
+	( $(call expect_failure,$(CHECK_SCAN)/cut.log,^FAIL shift/4: .* wrong,\
 	  sh -c '$(PYTHON) tests/cases/checks_scan_shift_faults.py $(CHECK_SLICE_NETLIST) $(CHECK_SCAN)/cut/bac_slice.v && \
 	    $(PYTHON) scripts/checks/scan_shift.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SCAN)/cut/bac_slice.v \
 	      --build $(CHECK_SCAN)/cut --models $(CHECK_MODELS)') ) || failed=1; \
@@ -197,13 +205,14 @@ check-scan-shift: $(CHECK_VIEW_DEPENDENCY)
 
 # CLOCK SLEW
 # A limit that an SDC sets on clock paths is measured on the final layout in
-# every mode and corner. Each SDC is read first, so that without a limit the
-# check says so. The bad case is a mode with a 20 ps limit.
+# every mode and corner. Without a limit the worst clock slew is still
+# reported, and the line says that no limit was set. The bad case is a mode
+# with a 20 ps limit.
 CHECK_SLEW_MODES := bac_top:constraints/bac_top_func.sdc bac_top:constraints/bac_top_shift.sdc \
   bac_slice:constraints/bac_slice_func.sdc bac_slice:constraints/bac_slice_shift.sdc
 check-clock-slew: $(CHECK_VIEW_DEPENDENCY)
 	@failed=0; \
-	( $(call expect_failure,$(CHECKS_BUILD)/clock_slew/limit.log,^FAIL clock_slew/checks_clock_slew_limit/SS,\
+	( $(call expect_failure,$(CHECKS_BUILD)/clock_slew/limit.log,^FAIL clock_slew/checks_clock_slew_limit/SS: [0-9]* clock pins,\
 	  env $(CHECK_FLAT) CHECK_LEVEL=bac_top CHECK_SDC=tests/cases/checks_clock_slew_limit.sdc CHECK_CORNER=SS \
 	  $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
 	for entry in $(CHECK_SLEW_MODES); do \

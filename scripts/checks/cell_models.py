@@ -16,6 +16,8 @@ MODEL_FILES = (
 CELL = re.compile(r"^\s*(\\?[A-Za-z0-9_]+_ASAP7_75t_(?:L|SL|R))\s+\S+\s*\(", re.MULTILINE)
 HEADER = re.compile(r"^\s*module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;", re.MULTILINE)
 DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.MULTILINE)
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
+TIMED = "_timed"
 
 
 def platform_models():
@@ -25,6 +27,10 @@ def platform_models():
     if missing:
         sys.exit(f"cell models: missing {', '.join(missing)}")
     return files
+
+
+def timed_paths(folder, netlists):
+    return [pathlib.Path(folder) / f"{index}_{pathlib.Path(netlist).name}" for index, netlist in enumerate(netlists)]
 
 
 def read_ports(files):
@@ -47,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
     parser.add_argument("--list", help="file that receives the model files, one a line")
+    parser.add_argument("--timed", help="folder that receives copies of the netlists with timed flops")
+    parser.add_argument("--clock-to-output", type=float, default=0.01, help="ns")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -80,6 +88,39 @@ def main():
         lines.append("endmodule")
     if missing:
         sys.exit(f"cell models: no platform model for {', '.join(missing)}")
+
+    # TIMED FLOPS
+    # The models have no delay, and the clock tree is made of buffers, so in
+    # simulation a flop late in the tree would take the new value of a flop
+    # early in it. With --timed, every flop and latch of the netlists is
+    # renamed to a wrapper whose outputs follow the clock edge by a small
+    # delay, and the renamed netlists are written to the folder given.
+    if arguments.timed:
+        folder = pathlib.Path(arguments.timed)
+        folder.mkdir(parents=True, exist_ok=True)
+        flops = sorted(cell for cell in used if FLOP.match(cell))
+        for cell in flops:
+            model = re.sub(r"_ASAP7_75t_(L|SL|R)$", "_ASAP7_75t_R", cell)
+            names = [port for port, _ in ports[model]]
+            lines.append(f"module {cell}{TIMED} ({', '.join(names)});")
+            connections = []
+            for port, direction in ports[model]:
+                lines.append(f"  {direction} {port};")
+                if direction == "output":
+                    lines.append(f"  wire {port}_state;")
+                    lines.append(f"  assign #{arguments.clock_to_output} {port} = {port}_state;")
+                    connections.append(f".{port}({port}_state)")
+                else:
+                    connections.append(f".{port}({port})")
+            lines.append(f"  {model} base ({', '.join(connections)});")
+            lines.append("endmodule")
+        pattern = re.compile(r"^(\s*)(" + "|".join(map(re.escape, flops)) + r")(\s)", re.MULTILINE) if flops else None
+        for netlist, target in zip(arguments.netlists, timed_paths(folder, arguments.netlists)):
+            text = pathlib.Path(netlist).read_text()
+            if pattern:
+                text = pattern.sub(lambda match: match.group(1) + match.group(2) + TIMED + match.group(3), text)
+            if not target.is_file() or target.read_text() != text:
+                target.write_text(text)
 
     output = pathlib.Path(arguments.output)
     output.parent.mkdir(parents=True, exist_ok=True)

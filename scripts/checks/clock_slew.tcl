@@ -52,11 +52,11 @@ foreach statement [sdc_statements $sdc] {
     puts "clock path limit in $file: $line"
   }
 }
-if {[llength $limits] == 0} {
-  verdict clock_slew/$mode/$corner 1 "no clock path limit in [join [lsort -unique $files] {, }], so there is nothing to measure"
-  finish_check
+# Without a limit the slew is still measured and reported.
+set limit ""
+if {[llength $limits]} {
+  set limit [tcl::mathfunc::min {*}$limits]
 }
-set limit [tcl::mathfunc::min {*}$limits]
 
 # SLEW OF THE CLOCK TREE
 # Every pin of the clock network is read: buffers, gates, muxes and the
@@ -85,12 +85,16 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
     set worst $slew
     set worst_pin [get_full_name $pin]
   }
-  if {$slew > $limit} {
+  if {$limit ne "" && $slew > $limit} {
     lappend over [format "%s %.1f" [get_full_name $pin] $slew]
   }
 }
 if {$count == 0} {
   verdict clock_slew/$mode/$corner 0 "no clock network pins found"
+} elseif {$limit eq ""} {
+  verdict clock_slew/$mode/$corner 1 \
+    [format "%d clock pins, worst %.1f ps at %s, no clock path limit in %s" \
+       $count $worst $worst_pin [join [lsort -unique $files] {, }]]
 } else {
   verdict clock_slew/$mode/$corner [expr {[llength $over] == 0}] \
     [format "%d clock pins, worst %.1f ps at %s, limit %s ps, %d over: %s" \

@@ -179,8 +179,12 @@ foreach net [$block getNets] {
 }
 set off_signal [lsort -unique $off_signal]
 set off_supply [lsort -unique $off_supply]
-verdict signal_layers/$level [expr {$routed > 0 && [llength $off_signal] == 0}] \
-  "$routed routed signal nets, [llength $off_signal] outside $lowest to $highest: [lrange $off_signal 0 4]"
+if {$routed == 0} {
+  verdict signal_layers/$level 0 "no routed signal net in $::env(CHECK_DB), so the layers cannot be judged"
+} else {
+  verdict signal_layers/$level [expr {[llength $off_signal] == 0}] \
+    "$routed routed signal nets, [llength $off_signal] outside $lowest to $highest: [lrange $off_signal 0 4]"
+}
 verdict supply_layers/$level [expr {[llength $off_supply] == 0}] \
   "[llength $off_supply] supply wires above $supply_highest: [lrange $off_supply 0 4]"
 finish_check

@@ -14,6 +14,7 @@ import netlist  # noqa: E402
 TOP = "bac_top"
 SLICE = "bac_slice"
 CHAINS = 8
+TOP_CHAINS = 4
 PERIOD_NS = 10
 
 
@@ -284,13 +285,43 @@ def main():
         print(f"FAIL chain_cover: {covered} of {total} scan flops on a chain")
         failed += 1
 
+    # CHAIN OWNERS
+    # Chains 0 to 3 hold the top's flops, and chain 4+k runs through both
+    # chains of slice k and holds every one of its flops.
+    slice_names = sorted(instance.name for instance in design.slices)
+    slice_flops = sum(1 for instance in design.modules[SLICE].instances if instance.cell.startswith("SDFH"))
+    if len(slice_names) != CHAINS - TOP_CHAINS:
+        print(f"FAIL slices: {len(slice_names)} instances of {SLICE}, wanted {CHAINS - TOP_CHAINS}")
+        failed += 1
+    for chain, info in enumerate(chains):
+        owners = sorted({key.split("/")[0] if "/" in key else TOP for key in info["flops"]})
+        if chain < TOP_CHAINS:
+            wanted = TOP
+            ok = owners == [TOP]
+        else:
+            position = chain - TOP_CHAINS
+            wanted = slice_names[position] if position < len(slice_names) else f"slice {position}"
+            ok = owners == [wanted] and len(info["flops"]) == slice_flops
+        owner_text = ", ".join(owners) or "no flops"
+        if ok:
+            print(f"PASS chain_owner/{chain}: {len(info['flops'])} flops of {wanted}")
+            passed += 1
+        else:
+            print(f"FAIL chain_owner/{chain}: {len(info['flops'])} flops of {owner_text}, wanted only {wanted}"
+                  + ("" if wanted == TOP else f" with all {slice_flops} of its flops"))
+            failed += 1
+
     # SHIFT SIMULATION
+    # The netlists are simulated with timed flops, so that the buffers of the
+    # clock tree cannot reorder a shift.
     wrappers = folder / "cell_wrappers.v"
+    netlists = [arguments.slice, arguments.top]
     subprocess.run([sys.executable, str(pathlib.Path(__file__).parent / "cell_models.py"),
-                    "--output", str(wrappers), arguments.top, arguments.slice], check=True)
+                    "--output", str(wrappers), "--timed", str(folder / "timed")] + netlists, check=True)
     cycles = write_bench(design, chains, folder)
     sources = [str(path) for path in model_files] + [str(wrappers)] + arguments.models
-    sources += [arguments.slice, arguments.top, str(folder / "scan_shift_bench.sv")]
+    sources += [str(path) for path in cell_models.timed_paths(folder / "timed", netlists)]
+    sources.append(str(folder / "scan_shift_bench.sv"))
     compile_log = folder / "compile.log"
     with open(compile_log, "w") as log:
         status = subprocess.run(["iverilog", "-g2012", "-o", str(folder / "scan_shift.vvp"), "-s", "scan_shift_bench"]
