@@ -7,9 +7,9 @@ plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification.
 
-Testbench runs are named by their ``test`` argument. DR-8 to DR-13 are covered
-by runs of the flow, of ``signoff`` or of our own scripts, and their figures go
-into the last column when the runs are made.
+Testbench runs are named by their ``test`` argument. DR-8 to DR-12 are covered
+by runs of the flow, of ``signoff`` or of our own scripts, named with their
+figures, and the records of those runs are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,9 @@ into the last column when the runs are made.
      - serious
      - Every gate takes its enable from a register, and the lane capture
        registers sit on an ungated branch.
-     - Run: clock-gating setup checks in ``func`` at SS in the first placed
-       timing
+     - Run top_08: the return gate's enable missed its gating check by
+       55.7 ps at SS before repair at the clock tree and met after it. No
+       gating check misses in the whole sign-off run.
    * - DR-9
      - Slice sinks at 220 ± 7.5 ps plus 250 ± 40 ps and top sinks at
        470 ± 40 ps already span 95 ps, and a largest insertion of 540 ps gives
@@ -99,7 +100,10 @@ into the last column when the runs are made.
      - One centre for both levels, every sink within 420 to 495 ps, slice
        ``clk`` pins within 10 ps, skew taken over every flop and macro clock pin
        of the flat design without derates.
-     - Run: insertion-delay and skew script over both levels, at each corner
+     - Run top_08 with ``make check-insertion``: skew 107.1 ps at SS over
+       every flop and macro clock pin of both levels (limit 100), 99.2 ps at
+       FF, 95.1 ps at TT. Largest insertion 507.9 ps at SS. Slice ``clk``
+       pins 204.8 to 208.2 ps. Open.
    * - DR-10
      - Scaled from 1.3% at 1.6 W/mm² with feeds 50 um apart, the top at
        4.2 W/mm² drops about 3.4% against a 2.0% share, while a slice drops
@@ -107,7 +111,8 @@ into the last column when the runs are made.
      - serious
      - Shares of 0.7% for the slice and 2.3% for the top, and feed points at
        most 40 um apart on each rail.
-     - Run: the ir check of ``signoff`` at each level, with the feed map
+     - Run slice_13: 0.348% (VDD), 0.378% (VSS) against 0.7%. Run top_08:
+       7.08% (VDD), 7.72% (VSS) against 2.3%. Open.
    * - DR-11
      - A slice has 640 flop-driven macro inputs with 50 ps hold at every
        corner. At FF each needs 18 to 70 ps of delay, about four BUFx2, which
@@ -115,20 +120,23 @@ into the last column when the runs are made.
      - serious
      - Macro clock pins 20 to 30 ps ahead of the slice flops, and the platform
        hold cells allowed for repair.
-     - Run: hold-buffer area script, per level
+     - Run slice_13: 2.22% of slice cell area, macro clock pins 24.0 to
+       26.4 ps ahead at SS. Run top_08: 6.97% of top cell area.
    * - DR-12
      - A 108 x 83 um slice is 1.301:1, and the macro row left 1.1 um for halos
        and the core margin.
      - minor
      - Slice about 110 x 85 um (1.29:1) with 8 to 10 um pin channels, top about
        277 x 186 um.
-     - Run: outline of the placed slice
+     - Run slice_08: 95.04 x 73.44 um (1.294:1) with 6.856 um pin channels.
+       Top 249.26 x 160.92 um (1.549:1) in run top_08.
    * - DR-13
      - The ``dec_*`` registers load at the end of cycle 10, so a decision is on
        the pins in cycle 11 and one stage is in reserve, not two.
      - minor
      - No design change. The latency is stated as 11 cycles against 12.
-     - Run: ``test=latency``
+     - ``test=latency``: 11 cycles uncontended, 12 when a sweep slot
+       competes.
    * - DR-14
      - ``fakeram7_128x64`` has no write mask, so one 8-bit configuration entry
        cannot be written alone.

@@ -656,6 +656,15 @@ review*.
   free space while the slice still charged the old class, which could exceed its
   limit by far more than the 2,520-cell reserve.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 6642c5d. The last change before the
+freeze took the lanes' clock-enable term off the late pin paths, after the
+placed top missed setup on ``rst_n`` to ``u_clocking.pipe_enable`` (run top_08).
+A later RTL change needs a reason from a report, a review or a failing test,
+which its commit message and a record in ``runs/`` give.
+
 Sign-off names
 --------------
 

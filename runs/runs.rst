@@ -208,6 +208,24 @@ with parasitics extracted from the layout, hold then after repair.
      - global route 0
      - not run
      - 33313 (85%)
+   * - :doc:`top_08_first_gds`
+     - ``bac_top``
+     - GDS, whole sign-off run
+     - -18.4 (-23.2 global route)
+     - -392.1 (-389.1 global route)
+     - -4.1 (+7.0 global route)
+     - global route 0
+     - 0
+     - 33359 (85.0%)
+   * - :doc:`top_09_eco`
+     - ``bac_top``
+     - ECO on the routed database, GDS, whole sign-off run
+     - -3.2
+     - -5.6
+     - -24.9
+     - global route 0
+     - 0
+     - 33362 (85.0%)
 
 Area is standard cells, taps and macros, with the utilization of the core in
 parentheses. The RTL changed between runs 01 and 04 while it was being

@@ -91,17 +91,65 @@ puts [format "eco: after repair, setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # A net whose pins changed or moved loses its old wires, and is routed again.
-set redone 0
+set redone {}
 dict for {name pins} [net_signatures] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    incr redone
+    lappend redone $net
   }
 }
-puts "eco: $redone nets to route again"
+
+# Old wires of the neighbours can leave a rerouted pin no access point
+# (DRT-1231), so the signal nets of cells within a micron of a rerouted pin
+# lose their wires as well. Clock nets keep theirs, to keep the tree as built.
+set bin [ord::microns_to_dbu 5.0]
+set reach [ord::microns_to_dbu 1.0]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set neighbours {}
+foreach net $redone {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set box [[$iterm getInst] getBBox]
+    set x_low [expr {[$box xMin] - $reach}]
+    set y_low [expr {[$box yMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_high [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+      for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach inst [dict get $bins $x,$y] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
+          dict set neighbours [$inst getName] $inst
+        }
+      }
+    }
+  }
+}
+set cleared 0
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+}
+puts "eco: [llength $redone] nets to route again, and $cleared neighbouring nets"
 
 # GLOBAL ROUTE
 # A full global route gives guides to the new nets. The detailed router keeps

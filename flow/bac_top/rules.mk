@@ -304,7 +304,7 @@ top-handoff: top-views top-gds
 TOP_SIGNOFF_DEPS ?= $(if $(filter routed,$(TOP_SLICE_VIEWS_FROM)),slice-signoff)
 top-signoff: top-final-report $(TOP_SIGNOFF_DEPS)
 	$(SIGNOFF) run -j $(FLOW_THREADS) signoff/bac_top.toml --out $(BAC_TOP_SIGNOFF)
-SIGNOFF_TARGETS += top-signoff top-flat-timing
+SIGNOFF_TARGETS += top-signoff top-flat-timing top-handoff
 
 top-clean:
 	rm -rf $(BAC_TOP_BUILD)
