@@ -100,10 +100,10 @@ figures, and the records of those runs are in ``runs/``.
      - One centre for both levels, every sink within 420 to 495 ps, slice
        ``clk`` pins within 10 ps, skew taken over every flop and macro clock pin
        of the flat design without derates.
-     - Run top_08 with ``make check-insertion``: skew 107.1 ps at SS over
-       every flop and macro clock pin of both levels (limit 100), 99.2 ps at
-       FF, 95.1 ps at TT. Largest insertion 507.9 ps at SS. Slice ``clk``
-       pins 204.8 to 208.2 ps. Open.
+     - Run top_09 with ``make check-insertion``: skew 112.7 ps at SS over
+       every flop and macro clock pin of both levels (limit 100), 91.9 ps at
+       FF, 89.9 ps at TT. Largest insertion 508.6 ps at SS. Slice ``clk``
+       pins 202.1 to 208.2 ps. Open.
    * - DR-10
      - Scaled from 1.3% at 1.6 W/mm² with feeds 50 um apart, the top at
        4.2 W/mm² drops about 3.4% against a 2.0% share, while a slice drops
@@ -111,7 +111,7 @@ figures, and the records of those runs are in ``runs/``.
      - serious
      - Shares of 0.7% for the slice and 2.3% for the top, and feed points at
        most 40 um apart on each rail.
-     - Run slice_13: 0.348% (VDD), 0.378% (VSS) against 0.7%. Run top_08:
+     - Run slice_13: 0.348% (VDD), 0.378% (VSS) against 0.7%. Run top_09:
        7.08% (VDD), 7.72% (VSS) against 2.3%. Open.
    * - DR-11
      - A slice has 640 flop-driven macro inputs with 50 ps hold at every
@@ -121,7 +121,7 @@ figures, and the records of those runs are in ``runs/``.
      - Macro clock pins 20 to 30 ps ahead of the slice flops, and the platform
        hold cells allowed for repair.
      - Run slice_13: 2.22% of slice cell area, macro clock pins 24.0 to
-       26.4 ps ahead at SS. Run top_08: 6.97% of top cell area.
+       26.4 ps ahead at SS. Run top_09: 6.98% of top cell area.
    * - DR-12
      - A 108 x 83 um slice is 1.301:1, and the macro row left 1.1 um for halos
        and the core margin.

@@ -74,5 +74,8 @@ two ``[[allow]]`` entries. The leaf buffer of the slow clock pin was sized up
 one step, and the pin now reads 96.0 ps at TT against 86.0 ps in run 08. Its
 cause is not found yet. ``make check-insertion`` on this layout gives 112.7 ps
 of skew at SS (395.9 ps at ``u_config0.u_macro/clk`` to 508.6 ps at a top
-flop), 91.9 ps at FF and 89.9 ps at TT. Every miss is in ``signoff/pending``.
+flop), 91.9 ps at FF and 89.9 ps at TT. Every miss is in ``signoff/pending``,
+and the whole run repeated with that list gives ``SIGNOFF OPEN`` (26 passed;
+open: ir, slack, clocks, electrical), the record check passing on the new row
+of ``runs/signoff.csv``.
 
