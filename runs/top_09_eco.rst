@@ -79,3 +79,12 @@ and the whole run repeated with that list gives ``SIGNOFF OPEN`` (26 passed;
 open: ir, slack, clocks, electrical), the record check passing on the new row
 of ``runs/signoff.csv``.
 
+``make check-clock-slew`` reads the worst clock slew at the return gate's own
+``CLK`` pin, 186.4 ps at SS and 183.0 ps at TT (no SDC limit applies there).
+The clock tree stage places the eight gates beside the root buffer, yet in
+its output database the four unit gates stand 17 to 143 um from it, the return
+gate at (143.3, 104.5) um in the vertical channel, while the slice gates stay
+at the root. Which step of that stage moves them is not found yet. The next
+clock tree run fixes the gates in place (FIRM) and reads their positions after
+each step, since a gate far from the root on the root's own net explains the
+slew and part of the spread between the trees.
