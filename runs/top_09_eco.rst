@@ -82,9 +82,14 @@ of ``runs/signoff.csv``.
 ``make check-clock-slew`` reads the worst clock slew at the return gate's own
 ``CLK`` pin, 186.4 ps at SS and 183.0 ps at TT (no SDC limit applies there).
 The clock tree stage places the eight gates beside the root buffer, yet in
-its output database the four unit gates stand 17 to 143 um from it, the return
-gate at (143.3, 104.5) um in the vertical channel, while the slice gates stay
-at the root. Which step of that stage moves them is not found yet. The next
-clock tree run fixes the gates in place (FIRM) and reads their positions after
-each step, since a gate far from the root on the root's own net explains the
-slew and part of the spread between the trees.
+the database that it saves right after building the trees (before any repair)
+the four unit gates already stand 17 to 143 um from the root, near their own
+sinks (the return gate at (143.3, 104.5) um in the vertical channel, the pipeline
+gate at (66.4, 81.5) um), and the buffer of the free branch at (20.5, 63.2) um.
+The slice gates, whose nets are not given to the tree builder, stay at the
+root. The legalizations in between move no cell more than 26.7 um, so the move
+falls in the tree building or the delay chains; the tree builder's handling of
+the drivers of the listed nets is the first suspect. The next clock tree run
+reads the gates' positions after each step and puts them back beside the
+root, since a gate far away on the root's own net explains its slew and part
+of the spread between the trees.
