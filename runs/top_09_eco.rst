@@ -85,7 +85,7 @@ The clock tree stage places the eight gates beside the root buffer, yet in
 the database that it saves right after building the trees (before any repair)
 the four unit gates already stand 17 to 143 um from the root, near their own
 sinks (the return gate at (143.3, 104.5) um in the vertical channel, the pipeline
-gate at (66.4, 81.5) um), and the buffer of the free branch at (20.5, 63.2) um.
+gate at (66.4, 81.5) um), and the buffer of the free branch at (21.7, 63.2) um.
 The slice gates, whose nets are not given to the tree builder, stay at the
 root. The legalizations in between move no cell more than 26.7 um, so the move
 falls in the tree building or the delay chains; the tree builder's handling of
