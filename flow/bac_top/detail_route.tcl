@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_arguments [list -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt -verbose 1]
+# The detailed router runs on 12 threads, the other steps on the stage's
+# own count: its wires do not depend on the thread count (the slice's route
+# from one global route gave the same violations in every iteration and the
+# same wires at 6 and 12 threads), and it is most of the stage's time.
+set_thread_count 12
 detailed_route {*}$route_arguments
 
 # ANTENNAS

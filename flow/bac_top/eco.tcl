@@ -178,6 +178,11 @@ global_route
 # The router can stop on a pin with no access point (DRT-1231) on a net that
 # repair did not touch, next to a moved cell. That net loses its wires too,
 # and the router starts again.
+# The detailed router runs on 12 threads, the other steps on the stage's
+# own count: its wires do not depend on the thread count (the slice's route
+# from one global route gave the same violations in every iteration and the
+# same wires at 6 and 12 threads), and it is most of the stage's time.
+set_thread_count 12
 set drc_report $::env(STAGE_REPORTS)/[file tail [file rootname $::env(STAGE_OUTPUT)]]_drc.rpt
 set route_command "detailed_route -output_drc $drc_report -verbose 1"
 for {set attempt 0} {1} {incr attempt} {

@@ -234,7 +234,7 @@ TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(TOP_PLATFORM)/lef/fakeram7_128x64.lef $(TOP_SLICE_LEF)
 TOP_CELL_GDS := $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-top-gds: top-final
+top-gds: top-final slice-gds
 	@scripts/run_stage $(BAC_TOP_GDS) $(BAC_TOP_BUILD)/logs/6_gds.log \
 	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_DEF) $(TOP_LEFS) $(TOP_CELL_GDS) $(BAC_SLICE_GDS) -- \
 	  sh -c 'mkdir -p $(dir $(TOP_KLAYOUT_TECH)) && \

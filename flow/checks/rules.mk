@@ -76,19 +76,31 @@ endef
 CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power check-outline \
   check-four-state check-scan-shift check-clock-slew
 
-.PHONY: checks check-views $(CHECK_TARGETS)
+.PHONY: checks check-views $(CHECK_TARGETS) $(CHECK_TARGETS:%=check-run-%)
 
 # Every check runs, and the target fails when any of them failed. make
-# signoff runs them after both levels.
+# signoff runs them after both levels. The checks read the final databases,
+# netlists and parasitics, so they wait for the final reports of both levels,
+# and under make -j they run side by side with each other and with the whole
+# sign-off runs; each check has its own folder. With CHECK_VIEWS=odb they read
+# an interim database instead and wait for nothing but its views.
+CHECK_BUILD_DEPS := $(if $(filter odb,$(CHECK_VIEWS)),check-views,slice-final-report top-final-report)
 SIGNOFF_TARGETS += checks
-checks:
+checks: $(CHECK_BUILD_DEPS)
+	@rm -rf $(CHECKS_BUILD)/status; mkdir -p $(CHECKS_BUILD)/status
+	@$(MAKE) --no-print-directory -Otarget -k $(CHECK_TARGETS:%=check-run-%) || true
 	@failed=""; \
 	for target in $(CHECK_TARGETS); do \
-	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  [ -f $(CHECKS_BUILD)/status/$$target.passed ] || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
+
+# One check, with its verdict left in a file for the summary above.
+check-run-%:
+	@echo "== $*"; \
+	if $(MAKE) --no-print-directory $*; then touch $(CHECKS_BUILD)/status/$*.passed; \
+	else echo "== $* failed"; exit 1; fi
 
 # NETLISTS AND PARASITICS FROM DATABASES
 check-views: $(CHECK_VIEW_FILES)

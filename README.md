@@ -99,7 +99,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; several hours. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; about four hours with `-j4` on 15 cores, where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make slice-handoff` | `bac_slice` to GDS with its LEF, Liberty for SS, TT and FF, netlist, SPEF and SDCs |
 | `make top-handoff` | `bac_top` to GDS with the same set of views |
 | `make top-flat-timing` | flat timing over both levels' final netlists and SPEF, `func` and `shift`, at SS and FF |
@@ -111,7 +111,8 @@ Other targets:
 Build outputs go to `build/`, which may be a link to a cache folder. A stage is
 redone when the content of its inputs changes. The thread count of the flow is
 fixed in the Makefile, and it is part of each stage's command, so results
-repeat.
+repeat. The detailed router alone runs on 12 threads: the slice's route gave
+the same wires at 6 and 12 threads.
 
 ## Tools
 
