@@ -96,8 +96,9 @@ checks: $(CHECK_BUILD_DEPS)
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
-# One check, with its verdict left in a file for the summary above.
-check-run-%:
+# One check, with its verdict left in a file for the summary above. A static
+# pattern rule, since make searches no implicit rule for a phony target.
+$(CHECK_TARGETS:%=check-run-%): check-run-%:
 	@echo "== $*"; \
 	if $(MAKE) --no-print-directory $*; then touch $(CHECKS_BUILD)/status/$*.passed; \
 	else echo "== $* failed"; exit 1; fi
