@@ -33,7 +33,8 @@ Results
 
 The tables and excerpts below are written by ``scripts/doc_tables``, and the
 comment on the first line of the included fragment names the run and commit.
-In this version they come from run top_10.
+In this version they come from run top_11, the release run, whose
+databases and netlists equal top_10's byte for byte.
 
 Each excerpt keeps the start and end of a path, the clock latency at launch
 and capture, the slice pins that it crosses, its check and its slack.
@@ -43,7 +44,7 @@ and capture, the slice pins that it crosses, its check and its slack.
 Reading the results
 -------------------
 
-For run top_10:
+For run top_11 (the layout of top_10):
 
 * Flat timing closes in ``func``: setup +8.4 ps at SS and hold +4.7 ps at FF,
   with no failing endpoint. The worst setup path lies inside the slices

@@ -50,14 +50,15 @@ Results
 
 The tables below are written by ``scripts/doc_tables``, and the comment on the
 first line of the included fragment names the run and commit. In this version
-they come from run top_10.
+they come from run top_11, the release run, whose databases and netlists
+equal top_10's byte for byte.
 
 .. include:: generated/idle_power.rst
 
 What stays running
 ------------------
 
-For run top_10:
+For run top_11 (the layout of top_10):
 
 * The units on the ungated clock keep most of their full-load power, since
   their flops see every edge whatever the data. The root with the free-running

@@ -10,10 +10,12 @@ What the ports carry is specified in *Niesen-BAC interface*, and the
 structure, clocking and budgets in *Niesen-BAC plan*.
 
 The figures below come from run top_10 for the top and run slice_15 for the
-slice. Both whole sign-off runs and every check of the project pass on them,
-but the unit is not signed off until one ``make signoff`` from a clean
-checkout passes. Every timing and power figure rests on the abstract SRAM
-views, which have one typical timing view, and is an estimate.
+slice. The release run of version 1.0 (runs top_11 and slice_16, commit
+fc195fc) rebuilt both levels with one ``make signoff`` from a clean checkout,
+gave the same databases and netlists byte for byte and the same figures, and
+signed both levels off; the release bars of ``signoff run --release`` pass on
+both. Every timing and power figure rests on the abstract SRAM views, which
+have one typical timing view, and is an estimate.
 
 Outline
 -------
@@ -369,9 +371,9 @@ Known limits
 * The SRAMs are ASAP7 platform abstracts with one typical timing view, which
   timing derates by 10%. Every timing and power figure here is an estimate,
   and the platform has no layout for them.
-* The unit is not signed off until one ``make signoff`` from a clean
-  checkout passes. In top_10 every step of it passed on this build, with the
-  whole sign-off runs started by hand.
+* Release 1.0 is signed off from one ``make signoff`` on a clean checkout
+  (runs slice_16 and top_11). The hand-off views of that run are listed with
+  their SHA-256 in the project's hand-off manifest.
 
 * The top does not yet keep to the slice port budgets on its side of
   the slice buses, although flat timing closes on them (*Niesen-BAC plan*,

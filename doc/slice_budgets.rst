@@ -11,8 +11,8 @@ placements (*Niesen-BAC plan*, section Slice port budgets).
 
 The tables below are written by ``scripts/doc_tables``. The comment on the
 first line of the included fragment names the run and commit that they come
-from. In this version that is run top_10, whose reports ``make doc-tables``
-read.
+from. In this version that is run top_11, the release run, whose databases and
+netlists equal top_10's byte for byte, and whose reports ``make doc-tables`` read.
 
 Budgets
 -------
@@ -64,7 +64,7 @@ modes.
 Reading the tables
 ------------------
 
-For run top_10:
+For run top_11 (the layout of top_10):
 
 * Flat timing closes on every port group in all four placements at SS and
   FF. This is not the same as the top keeping to the budgets. On its side of

@@ -154,6 +154,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 3590 (52.5%)
+   * - :doc:`slice_16 <release_1_0>`
+     - ``bac_slice``
+     - release 1.0: clean checkout to GDS in one ``make signoff``, whole sign-off and release runs, PASS; slice_15 reproduced
+     - +8.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 3590 (52.5%)
    * - :doc:`top_01_first_placement`
      - ``bac_top``
      - placement repair
@@ -241,6 +250,15 @@ with parasitics extracted from the layout, hold then after repair.
      - +15.1 (-0.4 global route)
      - 0 (-0.4 global route)
      - +4.7 (+4.4 global route)
+     - global route 0
+     - 0
+     - 33257 (84.8%)
+   * - :doc:`top_11 <release_1_0>`
+     - ``bac_top``
+     - release 1.0: clean checkout to GDS in one ``make signoff``, whole sign-off and release runs, PASS; top_10 reproduced
+     - +15.1
+     - 0
+     - +4.7
      - global route 0
      - 0
      - 33257 (84.8%)

@@ -20,36 +20,35 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 
 ## Status
 
-`bac_slice` has a SIGNOFF PASS (29 checks, run slice_15, on the limits set at
-RTL freeze). `bac_top` has a SIGNOFF PASS (29 checks, run top_10), flat timing over both levels
-closes in `func` and `shift` at SS and FF, and every one of the project's own
-checks passes on the final layouts. `signoff/pending` is empty.
+Release 1.0 is commit fc195fc. One `make -j4 signoff` from a clean checkout
+of that commit, with an empty build folder, ran in 3 h 19 min (13:52 to
+17:12 UTC on 2026-12-25, run slice_16 and top_11, `runs/release_1_0.rst`)
+and gave a SIGNOFF PASS for `bac_slice` and for `bac_top`, flat timing over
+both levels closed in `func` and `shift` at SS and FF, and `make checks`
+passed. `signoff run --release` then passed on both levels at the same
+checkout, and `make handoff` wrote the views whose manifest is
+`runs/handoff_manifest.tsv`. `signoff/pending` is empty.
 
-Not yet done: `make signoff` has not run in one piece from a clean checkout.
-Every step of it ran on this build, with each whole sign-off run started by
-the same command by hand, so the design is not signed off until that run
-passes. The release run has not been made.
-
-The RTL of both levels is frozen at commit 6642c5d (see the plan, *RTL
-freeze*). Figures below come from the runs named beside them: slice_15 from
-commit 4aeb366 on the slice's layout of slice_13 and slice_14, and top_10 from
-commit 83fd6b2. Bench, coverage and mutant figures come from the top's whole
-run of top_10. Timing and power figures rest on the abstract SRAM views (one
-typical timing view) and are estimates.
+That run reproduced runs slice_15 and top_10 exactly: every database and
+netlist compared has the same SHA-256, and every sign-off figure is the same.
+The figures below therefore name both. The RTL of both levels is frozen at
+commit 6642c5d (see the plan, *RTL freeze*). Bench, coverage and mutant
+figures come from the top's whole run. Timing and power figures rest on the
+abstract SRAM views (one typical timing view) and are estimates.
 
 - Closed: the specification, the review table, the RTL of both levels (frozen),
   the reference model and the self-checking testbench, constraints by mode,
   both levels through GDS with scan, clock trees, routing, a two-round ECO and
   an SLVT-only timing ECO, hand-off views (`make handoff`), flat timing over
   both levels in both modes, and the project's own checks (`make checks`).
-- Open: the clean `make signoff` run and the release. The top does not keep to
-  the slice's port budgets on its side of the slice buses, although flat
-  timing closes on them (*Niesen-BAC plan*, section Slice port budgets).
+- Open: the top does not keep to the slice's port budgets on its side of the
+  slice buses, although flat timing closes on them (*Niesen-BAC plan*,
+  section Slice port budgets, and review item DR-24).
 - Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
   slice port budgets (`doc/slice_budgets.rst`), flat timing
   (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
-  are written by `make doc-tables`, here from run top_10. The hand-off
-  manifest of top_10's views is `runs/handoff_manifest.tsv`.
+  are written by `make doc-tables`, here from run top_11. The hand-off
+  manifest of the release views is `runs/handoff_manifest.tsv`.
 - Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
   23,724 (27,902 as routed), against the first estimates of 22,000 and 16,000
   (`runs/first_synthesis_sizes.rst`).
@@ -58,29 +57,29 @@ typical timing view) and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_15 |
-| Clock at SS, top | 889 ps | WNS +15.1 ps, TNS 0, routed and extracted | top_10 |
-| Hold, slice | 0 ps after 8 ps uncertainty | worst +7.8 ps at FF | slice_15 |
-| Hold, top | 0 ps after 8 ps uncertainty | worst +4.7 ps at FF | top_10 |
-| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +4.7 ps at FF; `shift`: setup +5.6 ns, hold +4.7 ps; request bus +174.6 ps setup at SS, return bus +11.4 ps hold at FF | top_10 |
-| Insertion delay | 595 ps | 506.8 ps at SS, flat over both levels | top_10 |
-| Skew over both levels | 100 ps | 68.0 ps at SS, 64.1 ps at FF, 61.4 ps at TT | top_10 |
-| Slice `clk` pins | one arrival within 10 ps | 217.2 to 225.9 ps at SS (8.7 ps) | top_10 |
-| Clock pin slew | 60 ps at TT | top: worst 23.5 ps at TT over 3,379 flop clock pins (sign-off); inside the tree up to 174 ps at a leaf buffer input, which no limit covers | top_10 |
-| Scan chains, flat | a pattern through every chain | 8 chains, 7,171 flops, no mismatch | top_10 |
-| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_10 |
-| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.46% | slice_15, top_10 |
-| SLVT share | at most 32% of cells | slice 0.24%, top 15.36% | slice_15, top_10 |
-| Idle power | at most 15% of full load | 11.8% (standard cells 3.843 of 32.603 mW, from the workload run on the final netlists with parasitics) | top_10 |
-| Slice utilization | 52% | 52.5% as routed | slice_15 |
-| Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_15 |
-| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,111 um², spine 11.88 um, channel 12.00 um | top_10 |
-| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_15, top_10 |
+| Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_15 = slice_16 |
+| Clock at SS, top | 889 ps | WNS +15.1 ps, TNS 0, routed and extracted | top_10 = top_11 |
+| Hold, slice | 0 ps after 8 ps uncertainty | worst +7.8 ps at FF | slice_15 = slice_16 |
+| Hold, top | 0 ps after 8 ps uncertainty | worst +4.7 ps at FF | top_10 = top_11 |
+| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +4.7 ps at FF; `shift`: setup +5.6 ns, hold +4.7 ps; request bus +174.6 ps setup at SS, return bus +11.4 ps hold at FF | top_10 = top_11 |
+| Insertion delay | 595 ps | 506.8 ps at SS, flat over both levels | top_10 = top_11 |
+| Skew over both levels | 100 ps | 68.0 ps at SS, 64.1 ps at FF, 61.4 ps at TT | top_10 = top_11 |
+| Slice `clk` pins | one arrival within 10 ps | 217.2 to 225.9 ps at SS (8.7 ps) | top_10 = top_11 |
+| Clock pin slew | 60 ps at TT | top: worst 23.5 ps at TT over 3,379 flop clock pins (sign-off); inside the tree up to 174 ps at a leaf buffer input, which no limit covers | top_10 = top_11 |
+| Scan chains, flat | a pattern through every chain | 8 chains, 7,171 flops, no mismatch | top_10 = top_11 |
+| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_10 = top_11 |
+| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.46% | slice_15 = slice_16, top_10 = top_11 |
+| SLVT share | at most 32% of cells | slice 0.24%, top 15.36% | slice_15 = slice_16, top_10 = top_11 |
+| Idle power | at most 15% of full load | 11.8% (standard cells 3.843 of 32.603 mW, from the workload run on the final netlists with parasitics) | top_10 = top_11 |
+| Slice utilization | 52% | 52.5% as routed | slice_15 = slice_16 |
+| Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_15 = slice_16 |
+| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,111 um², spine 11.88 um, channel 12.00 um | top_10 = top_11 |
+| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_15 = slice_16, top_10 = top_11 |
 | Decisions per cycle | at least 1.5 | 2.429 | bench test=workload |
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
-| Coverage | 90% of lines and branches | top 100% / 98.98%, slice 100% / 100% | signoff coverage, top_10 and slice_15 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 28 of 30, 19 of 20 | signoff mutants, top_10 and slice_15 |
+| Coverage | 90% of lines and branches | top 100% / 98.98%, slice 100% / 100% | signoff coverage, top_10 = top_11, slice_15 = slice_16 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 28 of 30, 19 of 20 | signoff mutants, top_10 = top_11, slice_15 = slice_16 |
 
 ## Building and testing
 
@@ -99,7 +98,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; about four hours with `-j4` on 15 cores, where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; 3 h 19 min with `-j4` on 15 cores (release 1.0), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make slice-handoff` | `bac_slice` to GDS with its LEF, Liberty for SS, TT and FF, netlist, SPEF and SDCs |
 | `make top-handoff` | `bac_top` to GDS with the same set of views |
 | `make top-flat-timing` | flat timing over both levels' final netlists and SPEF, `func` and `shift`, at SS and FF |
