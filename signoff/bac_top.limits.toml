@@ -53,6 +53,11 @@ modes = ["func"]
 input_ns = [0.0, 0.489]
 
 [[timing.port]]
+name = ["spill_credit_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
 name = ["spill_*"]
 modes = ["func"]
 output_ns = [0.0, 0.489]
