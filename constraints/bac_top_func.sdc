@@ -47,7 +47,9 @@ set_output_delay {*}$outside -min 0 [get_ports {deq_ready[*]}]
 # HBM
 set_input_delay {*}$outside -max 489 [get_ports {hbm_credit[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hbm_credit[*]}]
-set spill_out [get_ports {spill_valid[*] spill_queue[*] spill_length[*] spill_credit_ready}]
+set_output_delay {*}$outside -max 400 [get_ports spill_credit_ready]
+set_output_delay {*}$outside -min 0 [get_ports spill_credit_ready]
+set spill_out [get_ports {spill_valid[*] spill_queue[*] spill_length[*]}]
 set_output_delay {*}$outside -max 489 $spill_out
 set_output_delay {*}$outside -min 0 $spill_out
 

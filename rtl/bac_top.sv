@@ -173,6 +173,7 @@ module bac_top #(
   logic [3:0][23:0]             bucket_tokens;
   logic [3:0][15:0]             bucket_credits;
   logic [31:0]                  now;
+  logic [15:0]                  slice_now [4];
   logic [3:0]                   tick_shift;
   logic                         park_enable;
   logic [7:0]                   ecc_inject;
@@ -523,7 +524,7 @@ module bac_top #(
     .req_deq_length        (req_deq_length[0]),
     .req_deq_source        (req_deq_source[0]),
     .req_deq_head_time     (req_deq_head_time[0]),
-    .req_now               (now[15:0]),
+    .req_now               (slice_now[0]),
     .req_sweep             (req_sweep[0]),
     .rsp_enq_valid         (rsp_enq_valid[0]),
     .rsp_enq_lane          (rsp_enq_lane[0]),
@@ -562,7 +563,7 @@ module bac_top #(
     .req_deq_length        (req_deq_length[1]),
     .req_deq_source        (req_deq_source[1]),
     .req_deq_head_time     (req_deq_head_time[1]),
-    .req_now               (now[15:0]),
+    .req_now               (slice_now[1]),
     .req_sweep             (req_sweep[1]),
     .rsp_enq_valid         (rsp_enq_valid[1]),
     .rsp_enq_lane          (rsp_enq_lane[1]),
@@ -601,7 +602,7 @@ module bac_top #(
     .req_deq_length        (req_deq_length[2]),
     .req_deq_source        (req_deq_source[2]),
     .req_deq_head_time     (req_deq_head_time[2]),
-    .req_now               (now[15:0]),
+    .req_now               (slice_now[2]),
     .req_sweep             (req_sweep[2]),
     .rsp_enq_valid         (rsp_enq_valid[2]),
     .rsp_enq_lane          (rsp_enq_lane[2]),
@@ -640,7 +641,7 @@ module bac_top #(
     .req_deq_length        (req_deq_length[3]),
     .req_deq_source        (req_deq_source[3]),
     .req_deq_head_time     (req_deq_head_time[3]),
-    .req_now               (now[15:0]),
+    .req_now               (slice_now[3]),
     .req_sweep             (req_sweep[3]),
     .rsp_enq_valid         (rsp_enq_valid[3]),
     .rsp_enq_lane          (rsp_enq_lane[3]),
@@ -757,6 +758,7 @@ module bac_top #(
     .operational (operational),
     .tick_shift  (tick_shift),
     .now         (now),
+    .slice_now   (slice_now),
     .dec_time    (dec_time),
     .sweep_slot  (sweep_slot),
     .sweep_next  (sweep_next)

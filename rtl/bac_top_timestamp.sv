@@ -7,6 +7,7 @@ module bac_top_timestamp
   input  logic                 operational,
   input  logic [3:0]           tick_shift,
   output logic [NOW_WIDTH-1:0] now,
+  output logic [TIME_WIDTH-1:0] slice_now [4],
   output logic [NOW_WIDTH-1:0] dec_time,
   output logic                 sweep_slot,
   output logic                 sweep_next
@@ -18,6 +19,7 @@ module bac_top_timestamp
   logic [3:0]           ahead_q;          // now three cycles ahead, low bits
   logic [9:0]           tick_delay_q;
   logic [NOW_WIDTH-1:0] now_q;
+  (* keep *) logic [TIME_WIDTH-1:0] slice_now_q [4];  // low bits of now, one counter a slice
   logic [NOW_WIDTH-1:0] dec_time_q;
   logic                 sweep_q;
 
@@ -64,7 +66,19 @@ module bac_top_timestamp
     end
   end
 
+  // SLICE COPIES
+  // Each slice takes the low bits of now from a counter of its own, placed
+  // beside it, so that no request bit drives all four slice columns.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slice_now_q <= '{default: '0};
+    else
+      for (int slice = 0; slice < 4; slice++)
+        slice_now_q[slice] <= slice_now_q[slice] + TIME_WIDTH'(tick_delay_q[2]);
+  end
+
   assign now = now_q;
+  assign slice_now = slice_now_q;
   assign dec_time = dec_time_q;
   assign sweep_slot = sweep_q;
 
