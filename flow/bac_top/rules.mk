@@ -66,9 +66,50 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/$(BAC_TOP_BUILD)/orfs/objects \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# SLICE BUDGET VIEWS
+# The top is laid out against the slice's port budgets, not against the
+# slice's own paths behind its pins, so that the slice can be hardened again
+# within its budgets and the top still holds. Each view is the slice's timing
+# model with the request, control and return arcs set from the budgets,
+# counted from the mean clock arrival at the slice's flops at that corner.
+# Sign-off, flat timing, the final report and the top's own views use the
+# real models.
+TOP_BUDGET_VIEWS := $(BAC_TOP_BUILD)/slice_budget
+ifeq ($(TOP_SLICE_VIEWS_FROM),routed)
+TOP_IMPL_LIB_SS := $(TOP_BUDGET_VIEWS)/bac_slice_budget_ss.lib
+TOP_IMPL_LIB_FF := $(TOP_BUDGET_VIEWS)/bac_slice_budget_ff.lib
+TOP_IMPL_DEPS := top-budget-views
+else
+TOP_IMPL_LIB_SS := $(TOP_SLICE_LIB_SS)
+TOP_IMPL_LIB_FF := $(TOP_SLICE_LIB_FF)
+TOP_IMPL_DEPS :=
+endif
+TOP_EDGE = scripts/run_stage $(TOP_BUDGET_VIEWS)/edge_$(1).txt $(BAC_TOP_BUILD)/logs/0_slice_edge_$(1).log \
+  $(BAC_SLICE_NETLIST) $(BAC_SLICE_SPEF) constraints/bac_slice_func.sdc constraints/bac_slice_ports.sdc \
+  flow/bac_top/slice_edge.tcl scripts/checks/common.tcl -- \
+  env EDGE_CORNER=$(1) EDGE_OUTPUT=$(TOP_BUDGET_VIEWS)/edge_$(1).txt EDGE_NETLIST=$(BAC_SLICE_NETLIST) \
+    EDGE_SPEF=$(BAC_SLICE_SPEF) EDGE_SDC=constraints/bac_slice_func.sdc \
+    sta -no_init -exit -threads $(FLOW_THREADS) flow/bac_top/slice_edge.tcl
+TOP_BUDGET_VIEW = scripts/run_stage $(TOP_IMPL_LIB_$(1)) $(BAC_TOP_BUILD)/logs/0_slice_budget_$(1).log \
+  $(TOP_SLICE_LIB_$(1)) $(TOP_BUDGET_VIEWS)/edge_$(1).txt constraints/bac_slice_func.sdc scripts/slice_budget_view -- \
+  $(PYTHON) scripts/slice_budget_view --liberty $(TOP_SLICE_LIB_$(1)) --corner $(1) \
+    --edge $(TOP_BUDGET_VIEWS)/edge_$(1).txt --constraints constraints/bac_slice_func.sdc --load 12 \
+    --output $(TOP_IMPL_LIB_$(1))
+.PHONY: top-budget-views
+top-budget-views: slice-final slice-views
+	@$(call TOP_EDGE,SS)
+	@$(call TOP_EDGE,FF)
+	@$(call TOP_BUDGET_VIEW,SS)
+	@$(call TOP_BUDGET_VIEW,FF)
+	@cat $(BAC_TOP_BUILD)/logs/0_slice_budget_SS.log $(BAC_TOP_BUILD)/logs/0_slice_budget_FF.log
+
 TOP_SETUP := flow/bac_top/open.tcl flow/bac_top/settings.tcl constraints/bac_top_func.sdc \
-  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
+  $(TOP_SLICE_LEF) $(TOP_IMPL_LIB_SS) $(TOP_IMPL_LIB_FF)
 TOP_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) SLICE_LEF=$(TOP_SLICE_LEF) \
+  SLICE_LIB_SS=$(TOP_IMPL_LIB_SS) SLICE_LIB_FF=$(TOP_IMPL_LIB_FF) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/$(3).tcl
+TOP_REAL_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) SLICE_LEF=$(TOP_SLICE_LEF) \
   SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/$(3).tcl
 
@@ -98,7 +139,7 @@ top-slice-views:
 	  $(call SLICE_VIEW,$(TOP_SLICE_VIEWS)/bac_slice_tt.lib,TT)
 
 # FLOORPLAN STAGES
-top-floorplan: top-synth $(TOP_SLICE_DEPS)
+top-floorplan: top-synth $(TOP_SLICE_DEPS) $(TOP_IMPL_DEPS)
 	@scripts/run_stage $(BAC_TOP_FLOORPLAN_ODB) $(BAC_TOP_BUILD)/logs/2_1_floorplan.log \
 	  $(BAC_TOP_SYNTH_V) $(TOP_SETUP) flow/bac_top/floorplan.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_SYNTH_V),$(BAC_TOP_FLOORPLAN_ODB),floorplan)
@@ -246,11 +287,11 @@ top-gds: top-final slice-gds
 
 top-final-report: top-gds
 	@scripts/run_stage $(BAC_TOP_FINAL_REPORT) $(BAC_TOP_BUILD)/logs/6_report.log \
-	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) flow/bac_top/report_final.tcl \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) flow/bac_top/report_final.tcl \
 	  $(BAC_TOP_BUILD)/logs/5_1_grt.log $(BAC_TOP_BUILD)/logs/5_2_route.log -- \
 	  env REPORT_SPEF=$(BAC_TOP_SPEF) REPORT_GRT_LOG=$(BAC_TOP_BUILD)/logs/5_1_grt.log \
 	    REPORT_ROUTE_LOG=$(BAC_TOP_BUILD)/logs/5_2_route.log \
-	    $(call TOP_OPENROAD,$(BAC_TOP_FINAL_ODB),$(BAC_TOP_FINAL_REPORT),report_final)
+	    $(call TOP_REAL_OPENROAD,$(BAC_TOP_FINAL_ODB),$(BAC_TOP_FINAL_REPORT),report_final)
 	@cat $(BAC_TOP_FINAL_REPORT)
 
 # LAYOUT PICTURE
@@ -297,7 +338,8 @@ TOP_VIEW_ENV = STAGE_INPUT=$(BAC_TOP_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SPEF=$(BA
   SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
 TOP_TIMING_VIEW = env $(call TOP_VIEW_ENV,$(1)) VIEW_CORNER=$(2) $(3) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/views.tcl
-TOP_VIEW_INPUTS := $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_TT) flow/bac_top/views.tcl
+TOP_VIEW_INPUTS := $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) \
+  $(TOP_SLICE_LIB_FF) flow/bac_top/views.tcl
 top-views: top-final $(TOP_SLICE_DEPS)
 	@scripts/run_stage $(BAC_TOP_LIB_SS) $(BAC_TOP_BUILD)/logs/7_view_ss.log $(TOP_VIEW_INPUTS) -- \
 	  $(call TOP_TIMING_VIEW,$(BAC_TOP_LIB_SS),SS,VIEW_LEF=$(BAC_TOP_LEF))

@@ -109,15 +109,15 @@ foreach size {3 4 5} {
 }
 
 # TIMING REPAIR
-# Electrical repair works on estimates, so it keeps 20% of the slew limit back
-# and buffers any wire over 90 um. Bus nets of 140 um on INVx2 drivers and
-# slice pins reached 363 ps at SS after routing, against 320.
+# Electrical repair works on estimates, so it keeps 20% of the slew limit back.
+# It buffers any wire over 60 um, the repeater distance that the slice port
+# budgets assume for the buses.
 # The platform's HB delay cells are barred with the rest of *xp*, and are let
 # back in for hold repair only.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
 set slew_margin 20
-set max_wire_length 90
+set max_wire_length 60
 set route_setup_margin 10
 
 # ROUTING
