@@ -74,7 +74,7 @@ grep -E "^(PASS|FAIL|UNKNOWN|case:|views:|[0-9]+ passed)" $(1) || tail -n 20 $(1
 endef
 
 CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power check-outline \
-  check-four-state check-scan-shift check-clock-slew
+  check-four-state check-scan-shift check-clock-slew check-slice-budgets
 
 .PHONY: checks check-views $(CHECK_TARGETS) $(CHECK_TARGETS:%=check-run-%)
 
@@ -234,5 +234,22 @@ check-clock-slew: $(CHECK_VIEW_DEPENDENCY)
 	    ( $(call run_check,$(CHECKS_BUILD)/clock_slew/$$level-$$(basename $$sdc .sdc)-$$corner.log,env $(CHECK_FLAT) \
 	      CHECK_LEVEL=$$level CHECK_SDC=$$sdc CHECK_CORNER=$$corner $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
 	  done; \
+	done; \
+	exit $$failed
+
+# SLICE PORT BUDGETS
+# The top's use of each slice port budget, flat over both levels with the
+# sign-off derates: late figures at SS, early ones at FF. The budgets are
+# read from the slice's functional SDC. The bad case delays u_slice2's clock
+# by 150 ps.
+CHECK_BUDGETS := env $(CHECK_FLAT) CHECK_SDC=$(CHECK_SDC_FUNC) CHECK_BUDGET_SDC=constraints/bac_slice_func.sdc
+check-slice-budgets: $(CHECK_VIEW_DEPENDENCY)
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/slice_budgets/late_clock.log,^FAIL input_early/u_slice2/request/FF: use -[0-9.]* ps,\
+	  $(CHECK_BUDGETS) CHECK_CORNER=FF CHECK_CASE=tests/cases/checks_slice_budgets_late_clock.tcl \
+	  $(CHECK_STA) scripts/checks/slice_budgets.tcl) ) || failed=1; \
+	for corner in SS FF; do \
+	  ( $(call run_check,$(CHECKS_BUILD)/slice_budgets/$$corner.log,$(CHECK_BUDGETS) CHECK_CORNER=$$corner \
+	    $(CHECK_STA) scripts/checks/slice_budgets.tcl) ) || failed=1; \
 	done; \
 	exit $$failed
