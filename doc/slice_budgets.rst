@@ -48,6 +48,33 @@ runs SS and FF only, so TT is taken from this check for every corner alike.
 * Flops and macro clock pins are given as the earliest and latest arrival
   over the 948 flops and 16 macro clock pins of each instance.
 
+Use of the budgets
+------------------
+
+``make check-slice-budgets`` measures how much of each budget the top takes
+in each placement. It reads both levels' final netlists and SPEF as one
+design, with the top's ``func`` SDC, propagated clocks and the derates of flat
+timing, and takes the budgets from the slice's ``func`` SDC. The clock
+uncertainty is set to zero, because each level's own sign-off adds it on its
+side of the boundary.
+
+The reference of an instance is its mean flop edge at that corner, the clock
+arrival at each of its 948 flops midway between early and late, averaged over
+the flops. Each figure has the sign of the SDC delay that it stands for.
+
+* Inputs: the latest arrival at SS, or the earliest at FF, at the input pins
+  of the cells that the slice pin drives, less the mean edge.
+* Outputs: the period plus the mean edge less the setup required time at SS,
+  and the mean edge less the hold required time at FF, both at the output pin
+  of the cell inside the slice that drives the slice pin.
+
+Both points lie a short wire inside the slice, and the figures include that
+wire, as the measurement on run top_09 did (*Niesen-BAC plan*, section Slice
+port budgets). A late figure may not exceed its budget and an early one may
+not fall below it. The check fails when any port group of any instance is
+over, and ``make checks`` fails with it. The plan's budgets name no scan
+port, so the scan hops are left to flat timing.
+
 Slack per instance
 ------------------
 
@@ -67,13 +94,16 @@ Reading the tables
 For run top_11 (the layout of top_10):
 
 * Flat timing closes on every port group in all four placements at SS and
-  FF. This is not the same as the top keeping to the budgets. On its side of
-  the boundary the top used up to 451 ps of the 320 ps input budget and up to
-  306 ps of the 260 ps output budget when this was measured on top_09, mostly
-  on the far slices,
-  because each ``req_now`` bit is one net to all four slices. Flat timing
-  still closes because the slice's paths behind its pins are shorter than its
-  budgets allow (*Niesen-BAC plan*, section Slice port budgets).
+  FF, but the top does not keep to the budgets, and
+  ``make check-slice-budgets`` fails. The request bus takes 321.9 to 480.8 ps
+  of its 320 ps, the most on the far slices, because each ``req_now`` bit is
+  one net to all four slices. The control pins of the far slices take up to
+  398.3 ps, and the return bus of ``u_slice1`` takes 271.1 ps of its 260 ps.
+  At FF the top asks the return outputs of ``u_slice0`` and ``u_slice2`` to
+  hold 63.4 and 34.1 ps after the mean edge, against 25 ps. Every input
+  meets its early budget, by 18.5 ps or more. Flat timing still closes
+  because the slice's paths behind its pins are shorter than its budgets
+  allow (*Niesen-BAC plan*, section Slice port budgets).
 * The tightest hop is the return bus into the top at FF, with 11.4 ps of hold
   on ``u_slice0``. The near slices (``u_slice0``, ``u_slice2``) have the least
   hold margin on that bus.
