@@ -228,4 +228,6 @@ figures, and the records of those runs are in ``runs/``.
        pins are shorter than its budget.
      - minor
      - None yet. The top is to repeat the bus per slice column.
-     - Measured on top_09 in the plan, section Slice port budgets. Open.
+     - Measured on top_09 in the plan, section Slice port budgets, and by
+       ``make check-slice-budgets`` on every run (480.8 ps on ``u_slice3``
+       in run top_11). Open.

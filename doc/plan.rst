@@ -883,9 +883,10 @@ Sign-off names
 * The workload run of the top testbench prints ``FIGURE decisions_per_cycle``
   and ``FIGURE dequeues_per_cycle``.
 * Our own scripts cover the scan shift through every chain, the four-state
-  reset simulation, flat timing over both levels, insertion delay and skew,
-  hold-buffer area, SLVT share, idle against full-load power, utilization, and
-  the floorplan and scan conformance check in CI.
+  reset simulation, flat timing over both levels, the top's use of the slice
+  port budgets, insertion delay and skew, hold-buffer area, SLVT share, idle
+  against full-load power, utilization, and the floorplan and scan
+  conformance check in CI.
 
 Risks
 -----
