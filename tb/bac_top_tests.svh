@@ -308,26 +308,32 @@
     quiet(20);
 
     // INCAST TO ONE BANK WITH SAME-BANK DEQUEUES
-    incast = queue_in(0, 3, 0);
-    when = cycle + 2;
-    for (int i = 0; i < 4; i++)
-      for (int n = 0; n < 300; n++)
-        enqueue(i, incast, pick(1, 6), when);
-    for (int n = 0; n < 600; n++)
-      dequeue(0, queue_in(0, 3, 1 + (n % 12)), 1, 0, HEAD_NOW, 0, when);
-    for (int n = 0; n < 20; n++)
-      dequeue(1, incast, 1, 0, HEAD_NOW, 0, when + 40 + 10 * n);
-    until_cycle(when + 1);
-    dequeues_before = count_dequeues;
-    deq_ready_low_most[0] = 0;
-    deq_ready_low_run[0] = 0;
-    cycles(300);
-    lane_count = int'(count_dequeues - dequeues_before);
-    $display("incast: %0d dequeues accepted in 300 cycles, deq_ready[0] low for at most %0d cycles in a row",
-             lane_count, deq_ready_low_most[0]);
-    check(lane_count >= 120, $sformatf("only %0d same-bank dequeues issued in 300 cycles of incast", lane_count));
-    check(deq_ready_low_most[0] <= 8, $sformatf("deq_ready[0] stayed low for %0d cycles under incast", deq_ready_low_most[0]));
-    quiet(20);
+    // Slice k is served on dequeue lane k, so that every slice's hold and every lane's ready are seen.
+    for (int slice = 0; slice < 4; slice++) begin
+      int lane;
+      lane = slice;
+      incast = queue_in(slice, 3, 0);
+      when = cycle + 2;
+      for (int i = 0; i < 4; i++)
+        for (int n = 0; n < 300; n++)
+          enqueue(i, incast, pick(1, 6), when);
+      for (int n = 0; n < 600; n++)
+        dequeue(lane, queue_in(slice, 3, 1 + (n % 12)), 1, 0, HEAD_NOW, 0, when);
+      for (int n = 0; n < 20; n++)
+        dequeue((lane + 1) % 4, incast, 1, 0, HEAD_NOW, 0, when + 40 + 10 * n);
+      until_cycle(when + 1);
+      dequeues_before = count_dequeues;
+      deq_ready_low_most[lane] = 0;
+      deq_ready_low_run[lane] = 0;
+      cycles(300);
+      lane_count = int'(count_dequeues - dequeues_before);
+      $display("incast to slice %0d: %0d dequeues accepted in 300 cycles, deq_ready[%0d] low for at most %0d cycles in a row",
+               slice, lane_count, lane, deq_ready_low_most[lane]);
+      check(lane_count >= 120, $sformatf("only %0d same-bank dequeues issued in 300 cycles of incast to slice %0d", lane_count, slice));
+      check(deq_ready_low_most[lane] <= 8, $sformatf("deq_ready[%0d] stayed low for %0d cycles under incast to slice %0d",
+                                                     lane, deq_ready_low_most[lane], slice));
+      quiet(20);
+    end
 
     // INCAST TO EACH SLICE, EVERY LANE SERVED
     for (int slice = 0; slice < 4; slice++) begin
