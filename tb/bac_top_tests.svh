@@ -596,6 +596,36 @@
     end
     read_statistics();
 
+    // SPILL STATE ACROSS A MERGED DEQUEUE
+    // An enqueue and a dequeue of a spilling queue are accepted together on empty lanes, so they reach the
+    // slice in one cycle and merge. The dequeue leaves HBM cells and the bucket has no tokens, so the
+    // enqueue is dropped, and the spill state must still turn the next packet away from on-chip space.
+    for (int s = 0; s < 4; s++)
+      for (int source = 0; source < 2; source++) begin
+        longint when;
+        queue = queue_in(s, 5, 11 + source);
+        while (hbm_used[s] > 0 || hbm_owed[s] > 0)
+          @(posedge clk);
+        enqueue_now(0, queue, 10, ONCHIP, "on-chip cells ahead of the spill");
+        write_register(ADDR_SHARED_LIMIT, 0);
+        quiet(24);
+        enqueue_now(1, queue, 20, SPILL, "no free space");
+        write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
+        set_bucket(s, 0, 0);
+        quiet(24);
+        when = cycle + 2;
+        enqueue(2, queue, 5, when);
+        dequeue(3, queue, 4, source, HEAD_NOW, 0, when);
+        quiet(20);
+        check(last_action[queue] == DROP, $sformatf("enqueue merged with a dequeue of queue %0d got action %0d with no tokens", queue, last_action[queue]));
+        enqueue_now(0, queue, 3, DROP, $sformatf("spill state after a merged dequeue from %s", source ? "HBM" : "on-chip storage"));
+        set_bucket(s, 'h4000, 1024);
+        dequeue(1, queue, 63, 1);
+        dequeue(1, queue, 63, 0);
+        quiet(20);
+      end
+    read_statistics();
+
     // TOKEN THROTTLE
     write_register(ADDR_SHARED_LIMIT, 0);
     set_bucket(3, 256, 100);
