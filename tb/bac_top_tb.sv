@@ -164,6 +164,9 @@ module bac_top_tb;
   int        deq_pending[NUM_QUEUES];
   longint    last_deq[NUM_QUEUES];
 
+  // offers while ready is low
+  bit        offer_unready;
+
   // random traffic
   bit        random_enq;
   bit        random_deq;
@@ -209,6 +212,8 @@ module bac_top_tb;
   reg_op_t   reg_current;
   longint    reg_start;
   bit        reg_abandoned;
+  bit        reg_carry;          // an access held across a reset is served after it
+  bit        reg_carried;
   longint    reg_results[int];
   bit        reg_finished[int];
   bit        reg_lost[int];
@@ -377,14 +382,19 @@ module bac_top_tb;
     rose_credit = 0;
     reset_first = cycle;
     dec_time_known = 0;
-    if (reg_busy && !reg_acked) begin
-      reg_lost[reg_current.id] = 1;
-      reg_results[reg_current.id] = 0;
-      reg_finished[reg_current.id] = 1;
-      reg_abandoned = 1;
+    if (reg_busy && !reg_acked && reg_carry) begin
+      reg_carried = 1;
     end
-    reg_busy = 0;
-    reg_acked = 0;
+    else begin
+      if (reg_busy && !reg_acked) begin
+        reg_lost[reg_current.id] = 1;
+        reg_results[reg_current.id] = 0;
+        reg_finished[reg_current.id] = 1;
+        reg_abandoned = 1;
+      end
+      reg_busy = 0;
+      reg_acked = 0;
+    end
     reads_to_judge.delete();
   endfunction
 
@@ -645,6 +655,10 @@ module bac_top_tb;
     else begin
       if (in_reset)
         model.reset_end = reset_last;
+      if (in_reset && reg_carried) begin
+        reg_start = cycle;
+        reg_carried = 0;
+      end
       rst_n = 1'b1;
       in_reset = 0;
     end
@@ -668,7 +682,7 @@ module bac_top_tb;
           end
         end
       end
-      enq_valid[i] = enq_showing[i];
+      enq_valid[i] = enq_showing[i] || (offer_unready && !enq_ready[i]);
       enq_queue[12*i +: 12] = enq_showing[i] ? 12'(enq_shown[i].queue) : 12'(pick(0, 4095));
       enq_length[6*i +: 6] = enq_showing[i] ? 6'(enq_shown[i].length) : 6'(pick(0, 63));
       taken = enq_showing[i] && enq_ready[i] && rst_n;
@@ -704,7 +718,7 @@ module bac_top_tb;
           end
         end
       end
-      deq_valid[i] = deq_showing[i];
+      deq_valid[i] = deq_showing[i] || (offer_unready && !deq_ready[i]);
       deq_queue[12*i +: 12] = deq_showing[i] ? 12'(deq_shown[i].queue) : 12'(pick(0, 4095));
       deq_length[6*i +: 6] = deq_showing[i] ? 6'(deq_shown[i].length) : 6'(pick(0, 63));
       deq_source[i] = deq_showing[i] ? deq_shown[i].source : 1'(pick(0, 1));
@@ -827,7 +841,7 @@ module bac_top_tb;
     end
     if (initialized && model.outstanding() > 0 && cycle - model.oldest_open() > 600)
       fail($sformatf("an enqueue accepted at cycle %0d has no decision", model.oldest_open()));
-    if (reg_busy && !reg_acked && cycle - reg_start > 8) begin
+    if (reg_busy && !reg_acked && !reg_carried && cycle - reg_start > 8) begin
       if ((reg_current.addr & 'hFFC) != ADDR_CFG_COMMAND || reg_start > reset_last + 128 || (initialized && cycle > initialized_at + 12)) begin
         fail($sformatf("no reg_ack for the access to 0x%03h started at cycle %0d", reg_current.addr, reg_start));
         reg_lost[reg_current.id] = 1;
@@ -1169,9 +1183,12 @@ module bac_top_tb;
     reg_busy = 0;
     reg_acked = 0;
     reg_abandoned = 0;
+    reg_carry = 0;
+    reg_carried = 0;
     reg_next_id = 0;
     hbm_ready_before = 0;
     hbm_noise = 0;
+    offer_unready = 0;
 
     rst_n = 1'b1;
     enq_valid = '0;

@@ -995,7 +995,7 @@
 
   task automatic test_reset();
     int id;
-    watchdog_limit = 20000;
+    watchdog_limit = 30000;
 
     // FIRST CYCLE AFTER RESET
     // The HBM side has no free space yet, so any count comes from pulses sent while spill_credit_ready was low.
@@ -1024,6 +1024,73 @@
     expect_register(ADDR_DEQ_ERRORS, 5, "dequeue longer than the occupancy");
     enqueue_now(2, 300, 0, ONCHIP, "after a short dequeue");
     check(last_depth[300] == 0, $sformatf("queue 300 holds %0d cells after a short dequeue", last_depth[300]));
+
+    // RESET AT EVERY DEPTH OF THE PIPELINE
+    // On an idle unit every lane takes an enqueue to a slice of its own and a dequeue in one cycle, then an
+    // enqueue to one shared slice, which waits in the lane for its turn. The reset's first edge falls 0 to
+    // 16 cycles after the first handshake, so it meets them at every stage from the lanes to the decision
+    // registers. None of them may leave a decision, spill, pool delta, counter event or record change after
+    // the reset, which the statistics and the next enqueue to each queue show. At depth 0 the handshake
+    // falls on the reset's first edge and is ignored, so the requests wait on the ports through
+    // initialization. Idle lanes offer requests that are never taken while ready is low.
+    for (int depth = 0; depth <= 16; depth++) begin
+      int queues[8];
+      longint accepted;
+      if (depth % 2) begin
+        for (int k = 0; k < 4; k++)
+          set_bucket(k, 'h4000, 1024);
+        write_register(ADDR_SHARED_LIMIT, 0);
+      end
+      quiet(24);
+      accepted = cycle + 2;
+      for (int i = 0; i < 4; i++) begin
+        queues[i] = queue_in((i + depth) % 4, i, depth);
+        queues[4 + i] = queue_in(depth % 4, i, 64 + depth);
+        enqueue(i, queues[i], pick(1, 63), accepted);
+        enqueue(i, queues[4 + i], pick(1, 63), accepted);
+        dequeue(i, queue_in((i + depth + 1) % 4, 4 + i, depth), pick(1, 63), pick(0, 1), HEAD_NOW, 0, accepted);
+      end
+      until_cycle(accepted + depth - 1);
+      reset_cycles_left = 16;
+      offer_unready = 1;
+      wait_initialized();
+      offer_unready = 0;
+      quiet(20);
+      read_statistics();
+      for (int n = 0; n < 8; n++)
+        enqueue_now(n % 4, queues[n], 1, ONCHIP, $sformatf("first enqueue after a reset %0d cycles behind an earlier one", depth));
+      quiet(20);
+      read_statistics();
+    end
+
+    // REGISTER ACCESS HELD ACROSS A RESET
+    // The reset meets the access one or two cycles after it started, before its acknowledgement. The
+    // requester keeps it up, so it becomes an access of the first cycle after the reset.
+    reg_carry = 1;
+    for (int n = 0; n < 8; n++) begin
+      longint limit;
+      limit = pick(1, 'hFFFFE);
+      case (n % 4)
+        0: id = post_register(1, ADDR_SHARED_LIMIT, limit);
+        1: id = post_register(0, ADDR_ID, 0);
+        2: id = post_register(1, class_age_addr(n % model.num_classes), n);
+        default: id = post_register(1, ADDR_CFG_COMMAND, 1);
+      endcase
+      while (!reg_busy)
+        @(posedge clk);
+      until_cycle(reg_start + n % 2);
+      reset_cycles_left = 16;
+      wait_register(id);
+      check(!reg_lost.exists(id), $sformatf("access %0d held across a reset was lost", n));
+      wait_initialized();
+      quiet(8);
+      case (n % 4)
+        0: expect_register(ADDR_SHARED_LIMIT, limit, "write held across a reset");
+        2: expect_register(class_age_addr(n % model.num_classes), n, "write held across a reset");
+        default: ;
+      endcase
+    end
+    reg_carry = 0;
     egress_takes = 1;
 
     // RESETS IN MID-TRAFFIC
@@ -1044,12 +1111,14 @@
       until_cycle(reg_start + round);
       id = reset_with_accesses();
       stop_traffic();
+      offer_unready = 1;
       while (reset_cycles_left > 0 || in_reset)
         @(posedge clk);
       cycles(30);
       hbm_noise = 0;
       wait_register(id);
       wait_initialized();
+      offer_unready = 0;
       quiet(20);
       read_statistics();
 
