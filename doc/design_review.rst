@@ -8,6 +8,12 @@ testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
 found in the runs of the top.
 
+DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
+in the release run of both levels. Each row names the test that now catches
+the mutant, or gives the reason why no run at the ports can. Severity none
+means that the mutant changes nothing that the interface specification
+constrains at the ports.
+
 Testbench runs are named by their ``test`` argument. DR-8 to DR-12 are covered
 by runs of the flow, of ``signoff`` or of our own scripts, named with their
 figures, and the records of those runs are in ``runs/``.
@@ -229,3 +235,106 @@ figures, and the records of those runs are in ``runs/``.
      - minor
      - None yet. The top is to repeat the bus per slice column.
      - Measured on top_09 in the plan, section Slice port budgets. Open.
+   * - DR-25
+     - Slice mutant: ``enq_valid_c6`` loses its reset. No run checked that a
+       request in flight when a reset starts never comes out after it.
+     - none
+     - No fix needed. ``enq_valid_c6`` only loads ``enq_valid_c7``, which the
+       reset holds at zero, and it copies ``enq_valid_c5``, which the reset
+       clears one edge earlier, so it is zero from the second edge of the
+       slice's reset on. A reset lasts at least 16 cycles, and the slice
+       clocks stay open through it. The reset test now puts the first reset
+       edge 0 to 16 cycles after the requests of an idle unit and checks that
+       none of them leaves a decision, spill, pool delta, counter event or
+       record change.
+     - ``test=reset``. The mutant stays as an equivalent survivor.
+   * - DR-26
+     - Slice mutant: a merged enqueue clears the spill state whenever it is
+       merged with a dequeue (``hbm_zero`` stuck at 1 in ``spill_before``). A
+       spilling queue whose merged dequeue left HBM cells then stores its next
+       packet on chip. No run merged a dequeue with a dropped enqueue.
+     - minor
+     - The spill test merges a dequeue from HBM and one from on-chip storage
+       with an enqueue that has no tokens, on every slice, and expects the
+       next packet to be dropped.
+     - ``test=spill``
+   * - DR-27
+     - Slice mutant: record bank 1 is read in every cycle (``read_enable``
+       stuck at 1).
+     - none
+     - None possible at the ports. A bank's read data is used only in the
+       cycle after an operation on that bank, and that operation enables the
+       same read, so the extra reads cost only power. Counting reads would
+       need a probe of the bank enables, and the design check of ``signoff``
+       fails a testbench that reaches inside the design.
+     - Not covered.
+   * - DR-28
+     - Top mutant: the dequeue steering is not stopped while the unit is not
+       operational (``operational`` stuck at 1 in ``u_deq_steer.stopped``).
+       No run offered a dequeue during reset or initialization and checked
+       that it was not taken.
+     - none
+     - No fix needed. The egress lanes are empty from the second reset edge
+       on and take nothing until ``deq_ready`` rises after initialization.
+       What the steering issues in the one cycle between is dropped by the
+       reset of the request registers. The reset test now offers enqueues and
+       dequeues on every idle lane throughout reset and initialization and
+       checks that none is taken.
+     - ``test=reset``. The mutant stays as an equivalent survivor.
+   * - DR-29
+     - Top mutant: the register request flag ``seen_q`` is not reset. No run
+       held a register access across a reset.
+     - none
+     - No fix needed. The mutant only changes an access whose ``reg_req`` is
+       high in the first cycle after reset, which is acknowledged 3 cycles
+       after that cycle instead of 4. Both are within the 2 to 8 cycles of
+       the register port. The reset test now holds accesses across a reset
+       and checks that each is served once, after it, with its effect.
+     - ``test=reset``. The mutant stays as an equivalent survivor.
+   * - DR-30
+     - Top mutant: the dequeue arbiter of slice 1 serves lane 2 first after
+       reset instead of lane 0 (bit 1 of the reset value of ``first_q``).
+     - none
+     - No fix needed. The interface specification leaves the lane that each
+       slice serves first after reset free, and the order stays round-robin.
+     - Allowed by *Niesen-BAC interface*, section Enqueue and decision.
+   * - DR-31
+     - Top mutant: slice 2 never holds a dequeue that meets an enqueue to its
+       bank (``|candidate`` stuck at 0 in ``u_deq_steer.held``). The dequeue
+       then waits while the bank has enqueues, and the lanes behind it at
+       that slice wait too (DR-5). The incast ran on slice 0 only.
+     - minor
+     - The incast with same-bank dequeues runs on every slice, each served
+       on its own dequeue lane.
+     - ``test=hammer``
+   * - DR-32
+     - Top mutant: an on-chip dequeue in slice 2 keeps the spill state
+       whenever the queue holds HBM cells, whatever the stored spill bit
+       (``record.spill`` stuck at 1 in ``drained``).
+     - none
+     - No fix needed. Every reachable record that holds HBM cells has its
+       spill bit set, because only a spill adds HBM cells and it sets the
+       bit, and the bit is cleared only when HBM empties. Initialization
+       writes zero records, and error injection flips data bits 0 and 1,
+       which are on-chip occupancy.
+     - Equivalent over reachable records.
+   * - DR-33
+     - Top mutant: the dequeue-lane ECC check of slice 2 ignores syndrome
+       bit 0 when it matches the column of data bit 31 (0x4C). It then also
+       flips bit 31 for the double error with syndrome 0x4D.
+     - none
+     - None possible at the ports. ``ECC_INJECT`` flips data bit 0
+       (syndrome 0x07) or data bits 0 and 1 (0x0C), and no other error can
+       arise in the banks, so no run can flip the other columns.
+     - Not reachable.
+   * - DR-34
+     - Top mutant: bit 3 of the row address of one configuration bank is
+       inverted for register accesses and lookups, but not for
+       initialization.
+     - none
+     - No fix needed. Every access after initialization goes through the
+       same inversion, so row r is stored in row r XOR 8 and read back from
+       there, for register reads, writes and lookups alike. Initialization
+       writes the same zero word to every row, and no access reaches the
+       bank before it ends, so every read returns what row r would hold.
+     - Equivalent, argued from the RTL.
