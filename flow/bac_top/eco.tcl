@@ -19,36 +19,64 @@ puts [format "eco: before repair, setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 
-# Each signal net by its pins and their places, to find the wires to redo.
-proc net_signatures {} {
-  set signatures {}
+# PLACES BEFORE REPAIR
+# A cell keeps its wires while its footprint stays: outline, pin shapes and
+# obstructions on routing and cut layers. The Vt twins differ only in their
+# implant layers, so a Vt swap keeps every wire.
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {[dict exists $footprints $name]} {
+    return [dict get $footprints $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set footprints $name [join $shapes]
+  return [dict get $footprints $name]
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [footprint [$inst getMaster]] $x $y [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list [$bterm getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
   }
-  return $signatures
+  return $pins
 }
+
+remove_fillers
+set footprints {}
+set places_before [cell_places]
+set pins_before [net_pins]
 
 # REPAIR
 # Small margins, since these parasitics are the ones that sign-off extracts.
 set eco_setup_margin 10
 set eco_hold_margin 5
 set eco_slew_margin 5
-remove_fillers
-set before [net_signatures]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [[$inst getMaster] getName]
-}
 
 # CLOCK LEAF SLEW
 # A leaf buffer whose sinks see more than the limit at SS is sized up one
@@ -67,19 +95,20 @@ foreach pin [sta::all_registers -clock_pins] {
   puts [format "eco: clock pin %s at %.1f ps, %s sized to %s" [get_full_name $pin] $slew [$inst getName] $bigger]
   $inst swapMaster [[ord::get_db] findMaster $bigger]
 }
+
 repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 
-# Only new and resized cells move: the others are locked while the placer
-# legalizes.
+# Only new cells and cells of another footprint move: the others are locked
+# while the placer legalizes.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $places_before $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -94,21 +123,40 @@ puts [format "eco: after repair, setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 
-# A net whose pins changed or moved loses its old wires, and is routed again.
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed, or when one of its cells is
+# new, moved or of another footprint.
+set places_after [cell_places]
+set moved {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend moved [$block findInst $name]
+  }
+}
 set redone {}
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend redone $net
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set redone $name [$block findNet $name]
+  }
+}
+set reconnected [dict size $redone]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set redone [$net getName] $net
+  }
+}
+dict for {name net} $redone {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
-# Old wires of the neighbours can leave a rerouted pin no access point
-# (DRT-1231), so the signal nets of cells within a micron of a rerouted pin
-# lose their wires as well. Clock nets keep theirs, to keep the tree as built.
+# Old wires next to a moved cell can leave a pin with no access point
+# (DRT-1231), so the signal nets of other pins within a micron of a moved
+# cell lose their wires as well. Clock nets keep theirs, to keep the tree as
+# built.
 set bin [ord::microns_to_dbu 5.0]
 set reach [ord::microns_to_dbu 1.0]
 set bins {}
@@ -121,46 +169,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set neighbours {}
-foreach net $redone {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set box [[$iterm getInst] getBBox]
-    set x_low [expr {[$box xMin] - $reach}]
-    set y_low [expr {[$box yMin] - $reach}]
-    set x_high [expr {[$box xMax] + $reach}]
-    set y_high [expr {[$box yMax] + $reach}]
-    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
-      for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
-        if {![dict exists $bins $x,$y]} continue
-        foreach inst [dict get $bins $x,$y] {
-          set other [$inst getBBox]
-          if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
-          dict set neighbours [$inst getName] $inst
+set cleared 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set y_low [expr {[$box yMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+          set pin [$iterm getBBox]
+          if {[$pin xMax] < $x_low || [$pin xMin] > $x_high || [$pin yMax] < $y_low || [$pin yMin] > $y_high} continue
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
         }
       }
     }
   }
 }
-set cleared 0
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-puts "eco: [llength $redone] nets to route again, and $cleared neighbouring nets"
+puts "eco: [dict size $redone] nets to route again ($reconnected with new pins, the rest on\
+  [llength $moved] new, moved or resized cells), and $cleared neighbouring nets"
 
 set fillers {}
 foreach flavour $vt_flavours {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-if {![llength $redone]} {
-  puts "eco: nothing to repair"
+if {![dict size $redone]} {
+  puts "eco: no wire to change"
   filler_placement $fillers
   global_connect
   write_db $::env(STAGE_OUTPUT)
