@@ -416,8 +416,58 @@ edge of ``u_slice0``. Flat timing still closes on both buses in top_09
 top is timed pin by pin against the slice's own timing views, not against the
 budgets. In them every request input keeps at least 260 ps beyond its 320 ps
 budget at SS, and the return outputs on which the top asks for more than 33 ps
-of hold happen to change later than that. The rebuilt top must bring the four
-columns within their budgets.
+of hold happen to change later than that. A slice ECO that used its own
+budget would then break the top.
+
+The top now keeps its side in three ways:
+
+* Each slice takes ``req_now`` from a 16-bit copy of the ``now`` counter of
+  its own, which the placer puts beside that slice's pins. Every copy counts
+  on the same tick as ``now`` and resets with it, so it equals the low bits of
+  ``now`` in every cycle, and no request bit drives more than one slice
+  column.
+* The top is laid out against budget views of the slice, not its real ones.
+  A budget view is the slice's timing model with every request, control and
+  return arc set from the budgets, counted from the mean clock arrival at the
+  slice's flops behind its ``clk`` pin. Where the slice's own arc is worse
+  than its budget, the view keeps the real one, so the top meets both.
+  Sign-off, flat timing and the top's own hand-off views use the real models.
+* Wires over 60 um are buffered, the repeater distance above.
+
+With a mean edge *E* behind the ``clk`` pin, a period *T* and the top's clock
+uncertainty *U* (27 ps setup, 8 ps hold), the view's arcs are set so that the
+top's own checks, which subtract *U* again, end on the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Value
+     - SS (E = 258.35 ps)
+     - FF (E = 151.57 ps)
+   * - Input setup
+     - T - E - 320 - U
+     - 283.6 ps
+     - 390.4 ps
+   * - Input hold
+     - E + 0 - U
+     - 250.4 ps
+     - 143.6 ps
+   * - Output delay at 12 fF
+     - E + T - 260 - U at SS, E + 25 + U at FF
+     - 860.3 ps
+     - 184.6 ps
+   * - Clock tree path
+     - E
+     - 258.35 ps
+     - 151.57 ps
+
+The output tables keep the slope of the real ones, so a load above 12 fF still
+costs time, and an ideal clock places the slice's mean edge on the top's flops
+before the tree is built. The mean edges are those of run slice_15 (equal to
+slice_16), read by ``flow/bac_top/slice_edge.tcl`` from the slice's final
+netlist and SPEF without derates. ``make check-slice-budgets`` measures the
+result on the final views of both levels.
 
 Floorplan
 ---------
