@@ -1,4 +1,5 @@
 source constraints/bac_top_func.sdc
+source flow/bac_top/budget.sdc
 
 # SCAN ENABLE
 # Repair sees capture and shift paths in one session, so the enable is left

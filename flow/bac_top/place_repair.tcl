@@ -4,6 +4,7 @@ source flow/bac_top/checks.tcl
 read_db $::env(STAGE_INPUT)
 read_libraries
 read_constraints constraints/bac_top_func.sdc
+read_constraints flow/bac_top/budget.sdc
 set_parasitic_estimates
 
 # SCAN CHAINS BY FINAL LOCATION

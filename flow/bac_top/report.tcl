@@ -21,6 +21,7 @@ proc worst_path_summary {} {
 
 # FUNCTIONAL MODE
 read_constraints constraints/bac_top_func.sdc
+read_constraints flow/bac_top/budget.sdc
 estimate_parasitics -placement
 report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {fanout cap slew input_pin} -digits 1

@@ -179,19 +179,19 @@ top-scan: top-taps
 
 top-global-place: top-scan
 	@scripts/run_stage $(BAC_TOP_GLOBAL_ODB) $(BAC_TOP_BUILD)/logs/3_2_global_place.log \
-	  $(BAC_TOP_SCAN_ODB) $(TOP_SETUP) flow/bac_top/stitch.tcl flow/bac_top/checks.tcl \
+	  $(BAC_TOP_SCAN_ODB) $(TOP_SETUP) flow/bac_top/budget.sdc flow/bac_top/stitch.tcl flow/bac_top/checks.tcl \
 	  flow/bac_top/global_place.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_SCAN_ODB),$(BAC_TOP_GLOBAL_ODB),global_place)
 
 top-place-repair: top-global-place
 	@scripts/run_stage $(BAC_TOP_PLACED_ODB) $(BAC_TOP_BUILD)/logs/3_3_place_repair.log \
-	  $(BAC_TOP_GLOBAL_ODB) $(TOP_SETUP) flow/bac_top/stitch.tcl flow/bac_top/checks.tcl \
+	  $(BAC_TOP_GLOBAL_ODB) $(TOP_SETUP) flow/bac_top/budget.sdc flow/bac_top/stitch.tcl flow/bac_top/checks.tcl \
 	  flow/bac_top/place_repair.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_GLOBAL_ODB),$(BAC_TOP_PLACED_ODB),place_repair)
 
 top-report: top-place-repair
 	@scripts/run_stage $(BAC_TOP_PLACED_REPORT) $(BAC_TOP_BUILD)/logs/3_3_report.log \
-	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) flow/bac_top/report.tcl -- \
+	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) flow/bac_top/budget.sdc flow/bac_top/report.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_PLACED_ODB),$(BAC_TOP_PLACED_REPORT),report)
 	@scripts/run_stage $(BAC_TOP_SHIFT_REPORT) $(BAC_TOP_BUILD)/logs/3_3_report_shift.log \
 	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) constraints/bac_top_shift.sdc flow/bac_top/report_shift.tcl -- \
@@ -201,7 +201,7 @@ top-report: top-place-repair
 # CLOCK TREE AND ROUTING STAGES
 # From the tree on, the stages read the flow's SDC, which leaves scan enable
 # free so that shift paths get hold repair with the rest.
-TOP_ROUTED_SETUP := $(TOP_SETUP) flow/bac_top/constraints.sdc flow/bac_top/checks.tcl
+TOP_ROUTED_SETUP := $(TOP_SETUP) flow/bac_top/constraints.sdc flow/bac_top/budget.sdc flow/bac_top/checks.tcl
 TOP_REPORTS = STAGE_REPORTS=$(BAC_TOP_BUILD)/reports
 
 top-cts: top-place-repair
