@@ -221,6 +221,9 @@ check-scan-shift: $(CHECK_VIEW_DEPENDENCY)
 # every mode and corner. Without a limit the worst clock slew is still
 # reported, and the line says that no limit was set. The bad case is a mode
 # with a 20 ps limit.
+# The macro clock pins of the flat design are held to sign-off's flop limit
+# at TT, and the bad case sets that limit below their slew.
+CHECK_MACRO_SLEW_LIMIT := 60
 CHECK_SLEW_MODES := bac_top:constraints/bac_top_func.sdc bac_top:constraints/bac_top_shift.sdc \
   bac_slice:constraints/bac_slice_func.sdc bac_slice:constraints/bac_slice_shift.sdc
 check-clock-slew: $(CHECK_VIEW_DEPENDENCY)
@@ -228,11 +231,15 @@ check-clock-slew: $(CHECK_VIEW_DEPENDENCY)
 	( $(call expect_failure,$(CHECKS_BUILD)/clock_slew/limit.log,^FAIL clock_slew/checks_clock_slew_limit/SS: [0-9]* clock pins,\
 	  env $(CHECK_FLAT) CHECK_LEVEL=bac_top CHECK_SDC=tests/cases/checks_clock_slew_limit.sdc CHECK_CORNER=SS \
 	  $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
+	( $(call expect_failure,$(CHECKS_BUILD)/clock_slew/macro_limit.log,^FAIL macro_clock_slew/bac_top_func/TT: [0-9]* macro clock pins,\
+	  env $(CHECK_FLAT) CHECK_LEVEL=bac_top CHECK_SDC=$(CHECK_SDC_FUNC) CHECK_CORNER=TT CHECK_MACRO_SLEW_LIMIT=30 \
+	  $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
 	for entry in $(CHECK_SLEW_MODES); do \
 	  level=$${entry%%:*}; sdc=$${entry#*:}; \
+	  macro_limit=$$([ $$level = bac_top ] && echo CHECK_MACRO_SLEW_LIMIT=$(CHECK_MACRO_SLEW_LIMIT)); \
 	  for corner in $(CHECK_CORNERS); do \
 	    ( $(call run_check,$(CHECKS_BUILD)/clock_slew/$$level-$$(basename $$sdc .sdc)-$$corner.log,env $(CHECK_FLAT) \
-	      CHECK_LEVEL=$$level CHECK_SDC=$$sdc CHECK_CORNER=$$corner $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
+	      CHECK_LEVEL=$$level CHECK_SDC=$$sdc CHECK_CORNER=$$corner $$macro_limit $(CHECK_STA) scripts/checks/clock_slew.tcl) ) || failed=1; \
 	  done; \
 	done; \
 	exit $$failed

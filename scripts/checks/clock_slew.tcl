@@ -89,6 +89,35 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
     lappend over [format "%s %.1f" [get_full_name $pin] $slew]
   }
 }
+# MACRO CLOCK PINS
+# Sign-off holds flop clock pins to its slew limit at TT only. The SRAM clock
+# pins of both levels are held to the same limit in the flat design, and the
+# flops' worst figure is printed beside theirs.
+if {[info exists ::env(CHECK_MACRO_SLEW_LIMIT)] && $corner eq "TT"} {
+  set macro_limit $::env(CHECK_MACRO_SLEW_LIMIT)
+  set kinds {flops 0 macros 0}
+  set kind_worst {flops 0.0 macros 0.0}
+  set kind_pin {flops none macros none}
+  set macro_over {}
+  foreach pin [clock_sinks] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "macros" : "flops"}]
+    set slew [get_property $pin slew_max]
+    dict incr kinds $kind
+    if {$slew > [dict get $kind_worst $kind]} {
+      dict set kind_worst $kind $slew
+      dict set kind_pin $kind [get_full_name $pin]
+    }
+    if {$kind eq "macros" && $slew > $macro_limit} {
+      lappend macro_over [format "%s %.1f" [get_full_name $pin] $slew]
+    }
+  }
+  verdict macro_clock_slew/$mode/$corner [expr {[dict get $kinds macros] > 0 && [llength $macro_over] == 0}] \
+    [format "%d macro clock pins, worst %.1f ps at %s, limit %s ps, %d over: %s; %d flop clock pins, worst %.1f ps at %s" \
+      [dict get $kinds macros] [dict get $kind_worst macros] [dict get $kind_pin macros] $macro_limit \
+      [llength $macro_over] [lrange $macro_over 0 4] [dict get $kinds flops] [dict get $kind_worst flops] \
+      [dict get $kind_pin flops]]
+}
+
 if {$count == 0} {
   verdict clock_slew/$mode/$corner 0 "no clock network pins found"
 } elseif {$limit eq ""} {
