@@ -71,7 +71,8 @@ module bac_top_timestamp
   // beside it, so that no request bit drives all four slice columns.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      slice_now_q <= '{default: '0};
+      for (int slice = 0; slice < 4; slice++)
+        slice_now_q[slice] <= '0;
     else
       for (int slice = 0; slice < 4; slice++)
         slice_now_q[slice] <= slice_now_q[slice] + TIME_WIDTH'(tick_delay_q[2]);
