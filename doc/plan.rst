@@ -254,23 +254,6 @@ macro inputs hold margin and the read path time. Unit gates stand early in the
 top tree, so an idle top toggles only the root, the gates, the lane registers,
 the timestamp and the buckets.
 
-The four configuration banks are clocked through the pipeline gate, on a
-branch of their own that leaves the gate ahead of its tree's delay chain. Their
-clock pins lead the mean of the top flops by 20 to 30 ps at SS, which gives the
-flop-driven bank inputs hold margin in the same way. The branch loads no net of
-the register trees, so setting the lead moves no flop.
-
-The slew at a slice's macro clock pins is set inside the slice, by the channel
-buffers that drive each pair of macros four buffers behind the ``clk`` pin.
-Timed alone on its final netlist and SPEF, the slice gives them 52.6 to 55.0 ps
-at TT for any slew at ``clk`` from 5 to 320 ps, within the 60 ps to which
-sign-off holds the flops. The slew that the top delivers at the pin moves the
-slice's latency instead, by about 0.3 ps per ps at SS, 0.25 at TT and 0.2 at
-FF. The slice's own sign-off drives ``clk`` from a BUFx4, which gives 15 ps at
-SS. The top's repeater chains deliver 16 to 38 ps at SS as placed, so a slice
-can be up to 7 ps later than its own latency, and its flops can move against
-another slice's by as much beyond the difference of their pin arrivals.
-
 Latency table
 ~~~~~~~~~~~~~
 

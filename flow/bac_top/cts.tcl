@@ -7,18 +7,14 @@ set_parasitic_estimates
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock arrival in ps, midway between early and late, as the port budgets
-# and the skew limit measure it.
-proc arrival_at {pin corner} {
+# Clock arrival at SS in ps, midway between early and late, as the port
+# budgets and the skew limit measure it.
+proc ss_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times clk $corner]} {
+  if {![dict exists $times clk ss]} {
     error "clock tree: no clock reaches [get_full_name $pin]"
   }
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
-
-proc ss_arrival {pin} {
-  return [arrival_at $pin ss]
+  return [expr {[dict get $times clk ss] * 1e12}]
 }
 
 proc update_arrivals {} {
@@ -413,92 +409,75 @@ foreach {name gate} $slice_gates {
 }
 
 # CONFIGURATION BANK CLOCKS
-# A bank's clock pin must lead the top flops' mean, but every net of its
-# gate's tree is later than that at the ends of the strip. Each gate with banks
-# therefore gets a branch of its own: a delay chain shared by its banks, then
-# per bank a trunk buffer driving the wire to a buffer beside the clock pin,
-# and delay buffers after that one. The branch loads no net of the register
-# trees, so the flops keep their arrival while the banks are set. The delay
-# chains above are legalized first, since that alone moved the flops' mean by
-# 7 ps.
-proc top_flop_mean {corner} {
-  global tree_roots tree_sinks
-  set arrivals {}
-  foreach root $tree_roots {
-    lappend arrivals {*}[lmap pin [dict get $tree_sinks $root] {arrival_at $pin $corner}]
+# The banks sit at the ends of the strip, where every net of their tree is
+# already later than the flops' mean. Each bank's clock pin therefore gets a
+# buffer beside it, fed by a trunk buffer at the root from the latest net of
+# its gate's delay chain that leaves the pin ahead of its target. Delay
+# buffers after the bank's own buffer close the rest, within 5 ps.
+proc chain_nets {driver root} {
+  set block [ord::get_db_block]
+  set nets {}
+  set net [driver_net $driver]
+  while {1} {
+    lappend nets $net
+    if {[$net getName] eq $root} break
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match clock_bank_* [[$iterm getInst] getName]]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      error "clock tree: the delay chain of [$driver getName] ends at [$net getName], not $root"
+    }
+    set net [[[lindex $loads 0] findITerm Y] getNet]
   }
-  return [mean $arrivals]
+  return $nets
 }
 
-proc latest_arrival {pins} {
-  return [tcl::mathfunc::max {*}[lmap pin $pins {ss_arrival $pin}]]
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [ss_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
 
-detailed_placement
-update_arrivals
-set bank_target [expr {[top_flop_mean ss] - $bank_lead}]
-
-set bank_groups {}
 foreach {name entry} $bank_pins {
-  set root [lindex $entry 1]
+  lassign $entry pin root
   set position [lsearch $tree_roots $root]
   if {$position < 0} {
     error "clock tree: bank $name was clocked from $root, which has no tree"
   }
-  dict lappend bank_groups $position $name
-}
-
-# Only the branch's first buffer sits beside the gate. Legalizing the rest
-# among the delay chains there moved the slice clk pins by up to 6 ps, and
-# the wire to it, driven straight from the gate, made the gate's tree 10 ps
-# later.
-dict for {position names} $bank_groups {
   set driver [lindex $drivers $position]
+  set label clock_bank_[string map {. _} $name]
+  lassign [pin_xy $pin] pin_x pin_y
+  set buffer [new_buffer $clock_delay_buffer $label [expr {$pin_x - $macro_halo - 1.5}] $pin_y]
+  set output [new_clock_net ${label}_net]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
   set box [$driver getBBox]
-  set branch [new_buffer $clock_delay_buffer clock_bank_branch_$position [microns [$box xMax]] [microns [$box yMax]]]
-  [$branch findITerm A] connect [driver_net $driver]
-  set branch_net [new_clock_net clock_bank_branch_net_$position]
-  [$branch findITerm Y] connect $branch_net
-  set chain_x [expr {[microns [$box xMax]] + $bank_branch_distance}]
-  set chain_y [microns [$box yMin]]
-  set chain [new_buffer $clock_delay_buffer clock_bank_chain_$position $chain_x $chain_y]
-  [$chain findITerm A] connect $branch_net
-  set chain_net [new_clock_net clock_bank_chain_net_$position]
-  [$chain findITerm Y] connect $chain_net
+  set trunk [new_buffer $clock_drive_buffer ${label}_trunk [microns [$box xMax]] [microns [$box yMax]]]
+  set trunk_net [new_clock_net ${label}_trunk_net]
+  [$trunk findITerm Y] connect $trunk_net
+  [$buffer findITerm A] connect $trunk_net
 
-  foreach name $names {
-    set pin [lindex [dict get $bank_pins $name] 0]
-    set label clock_bank_[string map {. _} $name]
-    lassign [pin_xy $pin] pin_x pin_y
-    set buffer [new_buffer $clock_delay_buffer $label [expr {$pin_x - $macro_halo - 1.5}] $pin_y]
-    set output [new_clock_net ${label}_net]
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    set trunk [new_buffer $clock_drive_buffer ${label}_trunk $chain_x $chain_y]
-    set trunk_net [new_clock_net ${label}_trunk_net]
-    [$trunk findITerm A] connect $chain_net
-    [$trunk findITerm Y] connect $trunk_net
-    [$buffer findITerm A] connect $trunk_net
+  set target [expr {[tree_mean $root] - $bank_lead}]
+  set sta_pin [get_pins $name/clk]
+  set nets [chain_nets $driver $root]
+  [$trunk findITerm A] connect [lindex $nets 0]
+  update_arrivals
+  set offset [expr {[ss_arrival $sta_pin] - [net_arrival [lindex $nets 0]]}]
+
+  set best [lindex $nets 0]
+  foreach net $nets {
+    if {[net_arrival $net] + $offset <= $target - 5} {
+      set best $net
+    }
   }
-
-  set sta_pins [lmap name $names {get_pins $name/clk}]
-  delay_to $chain $bank_target [list latest_arrival $sta_pins] $clock_delay_buffer clock_bank_delay_$position
-  foreach name $names {
-    set label clock_bank_[string map {. _} $name]
-    set sta_pin [get_pins $name/clk]
-    delay_to [$block findInst $label] $bank_target [list ss_arrival $sta_pin] $clock_delay_buffer ${label}_delay
-    set latency [trim [$block findInst $label] $bank_target [list ss_arrival $sta_pin]]
-    puts [format "clock tree: bank %s clock pin at %.1f ps, target %.1f ps" $name $latency $bank_target]
-  }
-}
-
-# Bank buffers trimmed again once legalized
-detailed_placement
-update_arrivals
-set bank_target [expr {[top_flop_mean ss] - $bank_lead}]
-foreach name [dict keys $bank_pins] {
-  set latency [trim [$block findInst clock_bank_[string map {. _} $name]] $bank_target [list ss_arrival [get_pins $name/clk]]]
-  puts [format "clock tree: bank %s clock pin at %.1f ps as legalized, target %.1f ps" $name $latency $bank_target]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $best
+  delay_to $buffer $target [list ss_arrival $sta_pin] $clock_delay_buffer ${label}_delay
+  set latency [trim $buffer $target [list ss_arrival $sta_pin]]
+  puts [format "clock tree: bank %s clock pin at %.1f ps from %s, target %.1f ps" \
+    $name $latency [$best getName] $target]
 }
 
 detailed_placement
@@ -530,16 +509,8 @@ proc clock_figures {} {
   set banks [lmap name [dict keys $bank_pins] {ss_arrival [get_pins $name/clk]}]
   puts [format "clock tree: top flops %.1f to %.1f ps, mean %.1f ps at SS" \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all]]
-  set slews [lmap name [dict keys $slice_gates] {get_property [get_pins $name/clk] slew_max}]
-  puts "clock tree: slice clk pins [join [lmap value $slices {format %.1f $value}] {, }] ps at SS,\
-    slew [join [lmap value $slews {format %.1f $value}] {, }] ps"
+  puts "clock tree: slice clk pins [join [lmap value $slices {format %.1f $value}] {, }] ps at SS"
   puts "clock tree: bank clock pins [join [lmap value $banks {format %.1f $value}] {, }] ps at SS"
-  foreach corner {ss ff} {
-    set flops [top_flop_mean $corner]
-    set leads [lmap name [dict keys $bank_pins] {expr {$flops - [arrival_at [get_pins $name/clk] $corner]}}]
-    puts "clock tree: bank clock pins lead the top flops by [join [lmap value $leads {format %.1f $value}] {, }] ps\
-      at [string toupper $corner]"
-  }
   set spread [expr {[tcl::mathfunc::max {*}$slices] - [tcl::mathfunc::min {*}$slices]}]
   if {$spread > $slice_pin_spread} {
     error [format "clock tree: slice clk pins spread over %.1f ps" $spread]

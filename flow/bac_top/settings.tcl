@@ -84,8 +84,8 @@ set clock_layers {M4 M7}
 # free branch. The top's own sinks and the slices' flops share one centre at
 # 460 ps at SS. The slice adds about 250 ps behind its clk pin, so the four
 # slice pins are brought to 210 ps by repeater chains, the near slices with
-# more delay. The configuration banks' clock pins aim 25 ps ahead of the top
-# flops' mean, in the middle of the 20 to 30 ps wanted for hold at their inputs.
+# more delay. The configuration banks' clock pins lead the flops by 20 ps for
+# hold at their inputs.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_drive_buffer BUFx12_ASAP7_75t_L
@@ -94,8 +94,7 @@ set gate_reach 15.0
 set top_latency 460
 set slice_pin_latency 210
 set slice_pin_spread 10
-set bank_lead 25
-set bank_branch_distance 10.0   ;# from the gate to the banks' delay chain
+set bank_lead 20
 set slice_repeater BUFx16f_ASAP7_75t_L
 set repeater_distance 70.0
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
