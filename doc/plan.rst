@@ -254,6 +254,16 @@ macro inputs hold margin and the read path time. Unit gates stand early in the
 top tree, so an idle top toggles only the root, the gates, the lane registers,
 the timestamp and the buckets.
 
+The slew at a slice's macro clock pins is set inside the slice, by the channel
+buffers that drive each pair of macros four buffers behind the ``clk`` pin.
+Timed alone on its final netlist and SPEF, the slice gives them 52.6 to 55.0 ps
+at TT for any slew at ``clk`` from 5 to 320 ps, within the 60 ps to which
+sign-off holds the flops. The slew that the top delivers at the pin moves the
+slice's latency instead, by about 0.3 ps per ps at SS, 0.25 at TT and 0.2 at
+FF. The larger figures that the slice's own clock slew check prints (65.5 ps
+at TT, 92.3 ps at SS) are read at the channel buffers' outputs, not at a macro
+pin.
+
 Latency table
 ~~~~~~~~~~~~~
 
