@@ -6,7 +6,7 @@ and recomputing its budgets. Each row below is a case that failed against the
 plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
-found in the runs of the top.
+found in the runs of the top, and DR-35 to DR-39 after release 1.0.
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
 in the release run of both levels. Each row names the test that now catches
@@ -228,15 +228,21 @@ figures, and the records of those runs are in ``runs/``.
      - Run top_10: ECO rounds at +10 ps came back at -23.0 and -29.6 ps; the
        SLVT stage gave +15.1 ps, and the final extraction the same.
    * - DR-24
-     - Each ``req_now`` bit reaches all four slices on one net, so the top
-       uses up to 451 ps of the slice's 320 ps input budget on the far
-       slices. Flat timing closes only because the slice's paths behind its
-       pins are shorter than its budget.
-     - minor
-     - None yet. The top is to repeat the bus per slice column.
-     - Measured on top_09 in the plan, section Slice port budgets, and by
-       ``make check-slice-budgets`` on every run (480.8 ps on ``u_slice3``
-       in run top_11). Open.
+     - Each ``req_now`` bit reaches all four slices on one net, and the top
+       is timed against the slice's own paths, not its budgets. In release
+       1.0 the top took up to 480.8 ps of the 320 ps input budget and 271.1
+       of the 260 ps output budget, and asked 63.4 ps of hold against 25.
+       Flat timing closed only because the slice's paths behind its pins are
+       short, so a slice ECO within its budgets would break the top.
+     - serious
+     - A 16-bit copy of ``now`` for each slice. The top is laid out against
+       budget views of the slice, whose arcs are the budgets counted from
+       the slice's mean flop edge (*Niesen-BAC plan*, section Slice port
+       budgets), and wires over 60 um are buffered.
+     - ``make check-slice-budgets``. Run top_12: every group of all four
+       instances within budget, the worst 294.9 ps of 320 (request,
+       ``u_slice1``), 254.8 of 260 (return, ``u_slice3``), and no return
+       output asked to hold past the mean edge. Not yet in a release run.
    * - DR-25
      - Slice mutant: ``enq_valid_c6`` loses its reset. No run checked that a
        request in flight when a reset starts never comes out after it.
@@ -340,3 +346,52 @@ figures, and the records of those runs are in ``runs/``.
        writes the same zero word to every row, and no access reaches the
        bank before it ends, so every read returns what row r would hold.
      - Equivalent, argued from the RTL.
+   * - DR-35
+     - ``spill_credit_ready`` is the ready of the HBM credit interface, but
+       it was constrained with the spill marks at 489 ps, not at the 400 ps
+       of decisions and ready.
+     - minor
+     - Constrained at 400 ps in ``func``, in the spill group's place, as the
+       locked limits of ``bac_top`` list it.
+     - Sign-off's port budget check, run top_12.
+   * - DR-36
+     - The top's ECO cleared every neighbour of a changed cell, Vt swaps
+       included (11,691 and 6,901 nets in top_10), and its rounds repaired to
+       +10 ps that came back at -23 and -30 ps after extraction.
+     - minor
+     - A net is routed again only when its pins changed or one of its cells
+       is new, moved or of another footprint. Vt twins share their outline,
+       pins and obstructions, so a swap keeps its wires.
+     - Run top_12: 428 and 184 nets with 4,662 and 2,460 neighbours, 36 and
+       35 minutes a round. The gap between the ECO's figure and the
+       extraction is still open (-22.4 ps against -43.3 ps in round 1).
+   * - DR-37
+     - The configuration bank clock pins lead the top flops by 7 to 18 ps,
+       not the 20 ps that the tree aims at, because their trunks hang on the
+       pipeline tree's delay chain.
+     - minor
+     - The measured lead is enough for the bank paths, as derived in the
+       plan, section Clock distribution. A branch of their own from the
+       pipeline gate gave 23.3 to 26.5 ps at the tree stage but stopped the
+       next global route on GRT-0228, and was taken out again.
+     - Run top_12 flat timing: bank inputs +17.3 ps setup at SS and +8.4 ps
+       hold at FF, bank outputs +82.5 ps setup, with a lead of 5.4 to
+       21.1 ps at SS.
+   * - DR-38
+     - The slice's own clock slew check reads 65.5 ps at TT at
+       ``macro_clock_channel_0/Y``, above the 60 ps that sign-off sets for
+       flop clock pins.
+     - none
+     - None needed. The figure is a channel buffer's output, not a macro
+       pin. Every macro clock pin of the flat design is now held to 60 ps
+       at TT by ``make check-clock-slew``.
+     - Run top_12: 68 macro clock pins, worst 55.0 ps at TT
+       (``u_slice0/u_bank7``), flops 41.2 ps.
+   * - DR-39
+     - The slice copies of ``now`` sit beside their slices, on the ungated
+       clock, so that tree spreads over the die and takes 329 leaf buffers
+       to balance, against 39.
+     - serious
+     - None yet. Two fences to hold the copies by the timestamp stopped
+       global placement (GPL-0301, GPL-0304).
+     - Run top_12: idle power 15.8% of full load against 15%. Open.

@@ -254,6 +254,17 @@ macro inputs hold margin and the read path time. Unit gates stand early in the
 top tree, so an idle top toggles only the root, the gates, the lane registers,
 the timestamp and the buckets.
 
+The four configuration banks' clock pins are aimed 20 ps ahead of the top
+flops, for hold at their flop-driven inputs. Their trunks leave the pipeline
+tree's delay chain, and that tree comes out later once it is legalized, so in
+run top_12 they lead the flops' mean (474.2 ps at SS) by 5.4 to 21.1 ps. That
+is enough for the bank paths. Flat timing gives their inputs +17.3 ps of
+setup at SS and +8.4 ps of hold at FF, and their outputs +82.5 ps of setup at
+SS, so the banks sit within the 30 ps window of the latency table with the
+top flops. A branch of their own from the pipeline gate, ahead of its delay
+chain, brought the lead to 23.3 to 26.5 ps at the tree stage, but the global
+route after it stopped on GRT-0228, and it was taken out again.
+
 The slew at a slice's macro clock pins is set inside the slice, by the channel
 buffers that drive each pair of macros four buffers behind the ``clk`` pin.
 Timed alone on its final netlist and SPEF, the slice gives them 52.6 to 55.0 ps

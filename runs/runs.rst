@@ -262,6 +262,24 @@ with parasitics extracted from the layout, hold then after repair.
      - global route 0
      - 0
      - 33257 (84.8%)
+   * - :doc:`top_12_slice_budgets`
+     - ``bac_top``
+     - slice copies of ``now``, budget views of the slice, 60 um repeaters; two ECO rounds, SLVT ECO, GDS, whole sign-off run (all but ``levels``), flat timing, checks (idle power failed)
+     - +15.9 (-10.7 global route, budget views)
+     - 0 (-77.0 global route, budget views)
+     - +2.0 (+7.9 global route)
+     - global route 0
+     - 0
+     - 33525 (85.5%)
+   * - :doc:`top_13 <top_12_slice_budgets>`
+     - ``bac_top``
+     - configuration banks on a clock branch of their own, no derate on the budget views; stopped in the global-route repair on GRT-0228, twice
+     - +9.2 (clock tree)
+     - 0 (clock tree)
+     - +9.4 (clock tree)
+     - not reached
+     - not reached
+     - not kept
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

@@ -27,31 +27,46 @@ and gave a SIGNOFF PASS for `bac_slice` and for `bac_top`, flat timing over
 both levels closed in `func` and `shift` at SS and FF, and `make checks`
 passed. `signoff run --release` then passed on both levels at the same
 checkout, and `make handoff` wrote the views whose manifest is
-`runs/handoff_manifest.tsv`. `signoff/pending` is empty.
+`runs/handoff_manifest.tsv`. That release stays buildable from its commit.
+The targets table below gives its figures unless a row names another run.
 
-That run reproduced runs slice_15 and top_10 exactly: every database and
-netlist compared has the same SHA-256, and every sign-off figure is the same.
-The figures below therefore name both. The RTL of both levels is frozen at
-commit 6642c5d (see the plan, *RTL freeze*). Bench, coverage and mutant
-figures come from the top's whole run. Timing and power figures rest on the
-abstract SRAM views (one typical timing view) and are estimates.
+Release 1.1 is in progress. The top has been rebuilt once on the changes so
+far, as run top_12 at commit a95bd5a (`runs/top_12_slice_budgets.rst`), with
+the slice of release 1.0 unchanged. Run top_12 is not a release, and no
+clean `make signoff` has been run since release 1.0.
 
-- Closed: the specification, the review table, the RTL of both levels (frozen),
-  the reference model and the self-checking testbench, constraints by mode,
-  both levels through GDS with scan, clock trees, routing, a two-round ECO and
-  an SLVT-only timing ECO, hand-off views (`make handoff`), flat timing over
-  both levels in both modes, and the project's own checks (`make checks`).
-- Open: the top does not keep to the slice's port budgets on its side of the
-  slice buses, although flat timing closes on them (*Niesen-BAC plan*,
-  section Slice port budgets, and review item DR-24).
+- Closed in run top_12: the top keeps its side of the slice port budgets at
+  all four slices (`make check-slice-budgets`, new in `make checks`, which
+  release 1.0 fails), by a copy of the `now` counter for each slice, budget
+  views of the slice in the top's flow and 60 um repeaters (*Niesen-BAC
+  plan*, section Slice port budgets, review item DR-24).
+  `spill_credit_ready` is constrained at its own 400 ps. The ECO reroutes
+  only the nets whose pins or cells moved. The SRAM clock pins of the flat
+  design are held to 60 ps at TT by `make check-clock-slew`. Sign-off of
+  top_12 passed every check but `levels`, which needed the slice's own run
+  again after the top's RTL change, and flat timing closed.
+- Closed in the bench: two of the ten mutants that survived release 1.0
+  are now caught (DR-26, DR-31), and the other eight are listed as
+  equivalent or unreachable at the ports with their reasons (DR-25, DR-27
+  to DR-30, DR-32 to DR-34).
+- Open: idle power was 15.8% of full load in top_12, against 15%, because
+  the slice counters spread the ungated clock tree (DR-39, the one row in
+  `signoff/pending`). The gap between the ECO's own figure and the
+  extraction remains (DR-36). The configuration banks lead the flops by
+  5.4 to 21.1 ps; the plan derives that this is enough, and a branch of
+  their own stopped global routing (DR-37). The flow changes after
+  top_12 (no derate on the budget views) have not reached a routed layout.
+  The release run, the release sign-off runs and the hand-off of 1.1 are
+  still to come.
 - Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
   slice port budgets (`doc/slice_budgets.rst`), flat timing
   (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
-  are written by `make doc-tables`, here from run top_11. The hand-off
-  manifest of the release views is `runs/handoff_manifest.tsv`.
+  are written by `make doc-tables`. The slice budget tables come from run
+  top_11 (release 1.0), whose use of the budgets they show failing. The
+  hand-off manifest of the release views is `runs/handoff_manifest.tsv`.
 - Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
-  23,724 (27,902 as routed), against the first estimates of 22,000 and 16,000
-  (`runs/first_synthesis_sizes.rst`).
+  23,724 in release 1.0 (24,333 with the slice counters in top_12), against
+  the first estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
 
@@ -66,11 +81,13 @@ abstract SRAM views (one typical timing view) and are estimates.
 | Skew over both levels | 100 ps | 68.0 ps at SS, 64.1 ps at FF, 61.4 ps at TT | top_10 = top_11 |
 | Slice `clk` pins | one arrival within 10 ps | 217.2 to 225.9 ps at SS (8.7 ps) | top_10 = top_11 |
 | Clock pin slew | 60 ps at TT | top: worst 23.5 ps at TT over 3,379 flop clock pins (sign-off); inside the tree up to 174 ps at a leaf buffer input, which no limit covers | top_10 = top_11 |
+| Macro clock pin slew, flat | 60 ps at TT | worst 55.0 ps over the 68 SRAM clock pins (u_slice0/u_bank7), flops 41.2 ps, `make check-clock-slew` | top_12 |
+| Slice port budgets, top's use | inputs 320 ps late and 0 ps early, outputs 260 ps late and -25 ps early | request 294.9 ps (u_slice1), return 254.8 ps (u_slice3) at SS; at FF every input arrives 17.2 ps or more after the mean edge and no return output must hold past it; release 1.0 took 480.8 ps and 271.1 ps and asked 63.4 ps of hold | top_12 |
 | Scan chains, flat | a pattern through every chain | 8 chains, 7,171 flops, no mismatch | top_10 = top_11 |
 | Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_10 = top_11 |
 | Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.46% | slice_15 = slice_16, top_10 = top_11 |
 | SLVT share | at most 32% of cells | slice 0.24%, top 15.36% | slice_15 = slice_16, top_10 = top_11 |
-| Idle power | at most 15% of full load | 11.8% (standard cells 3.843 of 32.603 mW, from the workload run on the final netlists with parasitics) | top_10 = top_11 |
+| Idle power | at most 15% of full load | 11.8% (standard cells 3.843 of 32.603 mW, from the workload run on the final netlists with parasitics); 15.8% in top_12, a miss | top_10 = top_11 |
 | Slice utilization | 52% | 52.5% as routed | slice_15 = slice_16 |
 | Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_15 = slice_16 |
 | Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,111 um², spine 11.88 um, channel 12.00 um | top_10 = top_11 |
@@ -79,7 +96,7 @@ abstract SRAM views (one typical timing view) and are estimates.
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
 | Coverage | 90% of lines and branches | top 100% / 98.98%, slice 100% / 100% | signoff coverage, top_10 = top_11, slice_15 = slice_16 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 17 of 20; slice 28 of 30, 19 of 20 | signoff mutants, top_10 = top_11, slice_15 = slice_16 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; slice 29 of 30, 19 of 20 (release 1.0: 26, 17; 28, 19) | signoff mutants with the bench of this commit, after top_12 |
 
 ## Building and testing
 
