@@ -7,31 +7,13 @@ read_constraints constraints/bac_top_func.sdc
 read_constraints flow/bac_top/budget.sdc
 set_parasitic_estimates
 
-# SLICE COUNTERS BESIDE THE TIMESTAMP
-# The placer pulls each slice's copy of now to that slice's pins, which
-# spread the ungated clock tree over the die in run top_12 (329 leaf buffers
-# to balance it, against 39, and idle power over its limit). Each copy bit is
-# moved onto the now register of the same bit, legalized there, and its own
-# net to its slice is repeated below.
+# SLICE COUNTERS
+# They were held in place through global placement, and are legalized now.
 set block [ord::get_db_block]
-set now_places {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_timestamp\.now\\\[([0-9]+)\\\]} [$inst getName] -> bit]} {
-    dict set now_places $bit [$inst getLocation]
+  if {[regexp {^u_timestamp\.slice_now\\\[} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
   }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_timestamp\.slice_now\\\[([0-9]+)\\\]} [$inst getName] -> index]} continue
-  set bit [expr {$index % 16}]
-  if {![dict exists $now_places $bit]} {
-    error "placement repair: no now register for bit $bit"
-  }
-  $inst setLocation {*}[dict get $now_places $bit]
-  incr moved
-}
-if {$moved != 64} {
-  error "placement repair: $moved slice counter flops moved, not 64"
 }
 detailed_placement -max_displacement {2000 400}
 
