@@ -392,6 +392,10 @@ figures, and the records of those runs are in ``runs/``.
        clock, so that tree spreads over the die and takes 329 leaf buffers
        to balance, against 39.
      - serious
-     - None yet. Two fences to hold the copies by the timestamp stopped
-       global placement (GPL-0301, GPL-0304).
-     - Run top_12: idle power 15.8% of full load against 15%. Open.
+     - The copies are held at the strip's end of the spine through global
+       placement, so their increment logic gathers there too, and each
+       drives its own repeated net to its slice.
+     - Run top_12: idle power 15.8% of full load against 15%. On top_12's
+       floorplan to the tree stage, the ungated tree took 21 leaf buffers,
+       and idle power was 11.5% on placement parasitics. Open until a
+       routed run.

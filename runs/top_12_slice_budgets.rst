@@ -134,8 +134,8 @@ Two checks failed:
   ungated clock tree took 492 cells and 2.47 mW idle, against 157 cells and
   1.15 mW. The placer had pulled each slice's copy of ``now`` to that slice,
   so the tree spread over the die (283 to 384 ps before balancing) and took
-  329 leaf buffers to balance, against 39. A fence to keep the copies beside
-  the timestamp stopped global placement (see below), so the miss stands.
+  329 leaf buffers to balance, against 39. The counters are now held by the
+  timestamp (see below), which is not yet in a routed run.
 * The four-state simulation stopped on the copies' reset, written as an
   assignment pattern to an unpacked array, which Icarus rejects. The reset
   is now a loop, which Yosys maps to the identical netlist, and the check
@@ -145,11 +145,31 @@ Not run
 -------
 
 Neither the hand-off views nor their manifest were written for this layout,
-no ``signoff run --release`` was made, and this is not a release. Run top_13,
-with the configuration banks on a clock branch of their own, stopped in its
-global-route repair on GRT-0228 (an edge's usage wrapped to 65535) in both
-orders of repair and incremental routing, where this run's tree had passed.
-The branch was taken out again and its cause is not yet found. A fence that
-would have kept the slice counters beside the timestamp stopped global
-placement twice (GPL-0301 over the whole strip, GPL-0304 in an 8 x 12 um
-box), and was taken out as well, so the idle-power miss stands.
+no ``signoff run --release`` was made, and this is not a release.
+
+After this run
+--------------
+
+* Run top_13, with the configuration banks on a clock branch of their own,
+  stopped in its global-route repair on GRT-0228 (an edge's usage wrapped to
+  65535) in both orders of repair and incremental routing, where this run's
+  tree had passed. The branch was taken out again, and its cause is not yet
+  found.
+* A fence to keep the slice counters beside the timestamp stopped global
+  placement twice: over the whole strip, the placer treated it as excluded
+  from every other cell (GPL-0301), and in an 8 x 12 um box it found no free
+  area (GPL-0304). Moving the counter flops after global placement left their
+  increment logic at the slices (-86.5 ps at placement repair). The counters
+  are now held at the strip's end of the spine through global placement and
+  legalized at placement repair (commit d8e293f).
+* That change, with the budget views free of derate, was run on this run's
+  floorplan to the clock tree in a scratch build: placement repair +40.2 ps,
+  the ungated tree built at 183.5 to 212.9 ps and balanced with 21 buffers
+  (329 here, 39 in top_10), 97 hold buffers at the tree stage (556 here),
+  setup +3.4 ps and hold +9.2 ps after its repair, and the slice ``clk`` pins
+  at 218.2 to 226.9 ps. Its global route passed with no overflow, setup
+  +2.2 ps and hold +9.1 ps, TNS 0. On the tree-stage database, with the
+  top's parasitics estimated from placement, ``make check-idle-power`` gave
+  11.5% of full load (3.705 of 32.093 mW) and ``make check-slice-budgets``
+  passed at all four slices (request 282.9 ps at most, return 231.4 ps).
+  These are estimates; no routed layout has been made from it yet.

@@ -43,21 +43,23 @@ clean `make signoff` has been run since release 1.0.
   `spill_credit_ready` is constrained at its own 400 ps. The ECO reroutes
   only the nets whose pins or cells moved. The SRAM clock pins of the flat
   design are held to 60 ps at TT by `make check-clock-slew`. Sign-off of
-  top_12 passed every check but `levels`, which needed the slice's own run
-  again after the top's RTL change, and flat timing closed.
+  top_12 gave SIGNOFF PASS (29 checks) once the slice's own run had been
+  repeated after the top's RTL change, and flat timing closed.
 - Closed in the bench: two of the ten mutants that survived release 1.0
   are now caught (DR-26, DR-31), and the other eight are listed as
   equivalent or unreachable at the ports with their reasons (DR-25, DR-27
   to DR-30, DR-32 to DR-34).
 - Open: idle power was 15.8% of full load in top_12, against 15%, because
   the slice counters spread the ungated clock tree (DR-39, the one row in
-  `signoff/pending`). The gap between the ECO's own figure and the
-  extraction remains (DR-36). The configuration banks lead the flops by
-  5.4 to 21.1 ps; the plan derives that this is enough, and a branch of
-  their own stopped global routing (DR-37). The flow changes after
-  top_12 (no derate on the budget views) have not reached a routed layout.
-  The release run, the release sign-off runs and the hand-off of 1.1 are
-  still to come.
+  `signoff/pending`). The counters are now held by the timestamp, and on
+  top_12's floorplan that tree took 21 leaf buffers at the tree stage
+  against 329, with idle power at 11.5% on placement parasitics, but no
+  routed layout has been made from it. The gap between
+  the ECO's own figure and the extraction remains (DR-36). The
+  configuration banks lead the flops by 5.4 to 21.1 ps; the plan derives
+  that this is enough, and a branch of their own stopped global routing
+  (DR-37). The release run, the release sign-off runs and the hand-off of
+  1.1 are still to come.
 - Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
   slice port budgets (`doc/slice_budgets.rst`), flat timing
   (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
