@@ -124,6 +124,7 @@ Other targets:
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/handoff`, with a SHA-256 manifest; `make handoff-record` copies the manifest to `runs/` |
 | `make doc-tables DOC_RUN=top_NN` | the result tables of the hand-off notes, from the flat timing and check reports |
+| `make top-budget-views` | the slice's budget views, on which the top is laid out: its timing models at SS and FF with the port arcs set from its budgets and the mean edge of its flops |
 | `make top-report` | `bac_top` from synthesis through placement repair, with its timing report |
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage is
