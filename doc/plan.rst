@@ -443,10 +443,11 @@ budget would then break the top.
 The top now keeps its side in three ways:
 
 * Each slice takes ``req_now`` from a 16-bit copy of the ``now`` counter of
-  its own, which the placer puts beside that slice's pins. Every copy counts
-  on the same tick as ``now`` and resets with it, so it equals the low bits of
-  ``now`` in every cycle, and no request bit drives more than one slice
-  column.
+  its own. Every copy counts on the same tick as ``now`` and resets with it,
+  so it equals the low bits of ``now`` in every cycle, and no request bit
+  drives more than one slice column. The copies are held at the strip's end
+  of the spine during global placement, so that the ungated clock tree stays
+  in the strip, and each drives its own repeated net to its slice.
 * The top is laid out against budget views of the slice, not its real ones.
   A budget view is the slice's timing model with every request, control and
   return arc set from the budgets, counted from the mean clock arrival at the
