@@ -29,15 +29,15 @@ bac_top,bench_idle_end_ns,5219.4
 bac_top,bench_idle_start_ns,3884.4
 bac_top,bench_latency_cycles_max,12
 bac_top,bench_latency_cycles_min,11
-bac_top,cell_area_um2,3820.44
+bac_top,cell_area_um2,3974.01
 bac_top,core_area_um2,39230.2
 bac_top,die_area_um2,40111.6
 bac_top,excepted_endpoints,0
 bac_top,exceptions,2
-bac_top,hold_slack_ns,0.004705
+bac_top,hold_slack_ns,0.005454
 bac_top,period_ns,0.889
-bac_top,power_mw,268.358
-bac_top,setup_slack_ns,0.015102
-bac_top,synth_cells,23724
-bac_top,timed_endpoints,15432
-bac_top,wire_length_um,284329
+bac_top,power_mw,268.441
+bac_top,setup_slack_ns,0.01475
+bac_top,synth_cells,24333
+bac_top,timed_endpoints,15688
+bac_top,wire_length_um,273478
