@@ -6,7 +6,7 @@ and recomputing its budgets. Each row below is a case that failed against the
 plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
-found in the runs of the top, and DR-35 to DR-39 after release 1.0.
+found in the runs of the top, and DR-35 to DR-41 after release 1.0.
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
 in the release run of both levels. Each row names the test that now catches
@@ -239,10 +239,12 @@ figures, and the records of those runs are in ``runs/``.
        budget views of the slice, whose arcs are the budgets counted from
        the slice's mean flop edge (*Niesen-BAC plan*, section Slice port
        budgets), and wires over 60 um are buffered.
-     - ``make check-slice-budgets``. Run top_12: every group of all four
-       instances within budget, the worst 294.9 ps of 320 (request,
-       ``u_slice1``), 254.8 of 260 (return, ``u_slice3``), and no return
-       output asked to hold past the mean edge. Not yet in a release run.
+     - ``make check-slice-budgets``. Closed in release 1.1 (run top_14):
+       every group of all four instances within budget, the worst 295.7 ps
+       of 320 (request, ``u_slice3``), 279.6 ps (control, ``u_slice1``),
+       248.8 of 260 (return, ``u_slice1``); at FF every input 20.5 ps or more
+       after the mean edge and no return output asked to hold past it (13.0
+       ps before it at the latest). Run top_12 had 294.9, 254.8 and 19.5 ps.
    * - DR-25
      - Slice mutant: ``enq_valid_c6`` loses its reset. No run checked that a
        request in flight when a reset starts never comes out after it.
@@ -363,8 +365,11 @@ figures, and the records of those runs are in ``runs/``.
        is new, moved or of another footprint. Vt twins share their outline,
        pins and obstructions, so a swap keeps its wires.
      - Run top_12: 428 and 184 nets with 4,662 and 2,460 neighbours, 36 and
-       35 minutes a round. The gap between the ECO's figure and the
-       extraction is still open (-22.4 ps against -43.3 ps in round 1).
+       35 minutes a round. Run top_14 (release 1.1): 200 and 55 nets with
+       2,356 and 772 neighbours, 40 and 39 minutes. The gap between the ECO's
+       figure and the extraction is still open: +10.1 ps against -43.9 ps in
+       round 1 and +0.5 ps against -17.3 ps in round 2 of top_14; the SLVT
+       stage, which keeps every wire, then closed at +15.0 ps.
    * - DR-37
      - The configuration bank clock pins lead the top flops by 7 to 18 ps,
        not the 20 ps that the tree aims at, because their trunks hang on the
@@ -395,7 +400,28 @@ figures, and the records of those runs are in ``runs/``.
      - The copies are held at the strip's end of the spine through global
        placement, so their increment logic gathers there too, and each
        drives its own repeated net to its slice.
-     - Run top_12: idle power 15.8% of full load against 15%. On top_12's
-       floorplan to the tree stage, the ungated tree took 21 leaf buffers,
-       and idle power was 11.5% on placement parasitics. Open until a
-       routed run.
+     - Run top_12: idle power 15.8% of full load against 15%. Closed in
+       release 1.1 (run top_14): the ungated tree balanced with 21 leaf
+       buffers, the free-running branch has 143 cells (492 in top_12, 157 in
+       release 1.0), and ``make check-idle-power`` gave 11.8% on the final
+       netlists with parasitics.
+   * - DR-40
+     - The four slice ``clk`` pins arrive 15.7 ps apart at SS in the routed
+       top (``u_slice2`` 215.4 ps to ``u_slice1`` 231.1 ps), against the 10 ps
+       of the plan's latency table. The tree stage had them 8.7 ps apart;
+       routing moved ``u_slice1`` 9.5 ps later. Top_12 had 16.7 ps.
+     - minor
+     - Not fixed in release 1.1; the cause in the routed clock nets is not
+       found. Each slice's budgets count from its own mean flop edge, so
+       they hold with the spread.
+     - Run top_14: skew over both levels 78.7 ps at SS (limit 100), every
+       slice budget met, flat timing closed. Open.
+   * - DR-41
+     - The TT Liberty view of ``bac_top`` gives ``clk`` a rising maximum
+       clock tree path of 175.0 ps, where the latest rising clock pin
+       arrives at 388.4 ps. The falling figure (403.6 ps) and the SS and FF
+       views are in line with the tree; release 1.0's TT view gave 384.4 ps.
+     - minor
+     - Not fixed; the cause in the view writer is not found. The hand-off
+       notes give the tree's figures at TT from the flat checks.
+     - Read in the hand-off views of run top_14. Open.

@@ -33,8 +33,7 @@ Results
 
 The tables and excerpts below are written by ``scripts/doc_tables``, and the
 comment on the first line of the included fragment names the run and commit.
-In this version they come from run top_11, the release run, whose
-databases and netlists equal top_10's byte for byte.
+In this version they come from run top_14, the release run of version 1.1.
 
 Each excerpt keeps the start and end of a path, the clock latency at launch
 and capture, the slice pins that it crosses, its check and its slack.
@@ -44,22 +43,26 @@ and capture, the slice pins that it crosses, its check and its slack.
 Reading the results
 -------------------
 
-For run top_11 (the layout of top_10):
+For run top_14 (release 1.1):
 
-* Flat timing closes in ``func``: setup +8.4 ps at SS and hold +4.7 ps at FF,
+* Flat timing closes in ``func``: setup +8.4 ps at SS and hold +5.5 ps at FF,
   with no failing endpoint. The worst setup path lies inside the slices
   (``deq_bank_c6[2]`` to ``deq_read_c7``), the same path and slack as
   in the slice's own sign-off. The top's own sign-off, with the slices as
-  models, measures +15.1 ps.
-* ``shift`` closes with hold +4.7 ps at FF and several nanoseconds of setup
+  models, measures +14.8 ps. The worst hold path is a scan hop inside the
+  return unit (``u_return.enq_queue_q[15]`` to ``enq_queue_q[34]``).
+* ``shift`` closes with hold +5.5 ps at FF and several nanoseconds of setup
   margin.
 * Every path across the boundary meets setup and hold at both corners in both
-  modes. The tightest is hold on the return bus at FF.
-* The tightest macro path is setup into the configuration banks at SS, an
-  estimate like every macro figure.
+  modes. The tightest bus figure is hold at FF, 40.6 ps on the request bus
+  and 41.6 ps on the return bus, against 11.4 ps on the return bus in
+  release 1.0.
+* The tightest macro paths are setup into the record banks at SS (+28.5 ps)
+  and hold into the configuration banks at FF (+6.0 ps), estimates like every
+  macro figure.
 
-The run is recorded in run record *Top 10: closure run with a new grid, fixed
-clock gates and a two-round ECO*. The per-instance slack of each slice port
+The run is recorded in run record *Release 1.1: slice_17 and top_14, one make
+signoff from a clean checkout*. The per-instance slack of each slice port
 group is given in
 *Niesen-BAC slice port budgets*.
 

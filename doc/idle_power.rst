@@ -50,20 +50,26 @@ Results
 
 The tables below are written by ``scripts/doc_tables``, and the comment on the
 first line of the included fragment names the run and commit. In this version
-they come from run top_11, the release run, whose databases and netlists
-equal top_10's byte for byte.
+they come from run top_14, the release run of version 1.1.
 
 .. include:: generated/idle_power.rst
 
 What stays running
 ------------------
 
-For run top_11 (the layout of top_10):
+For run top_14 (release 1.1):
 
+* Idle power is 3.850 of 32.667 mW of standard cells, 11.8% of full load
+  against the 15% limit, as in release 1.0 (3.843 of 32.603 mW).
 * The units on the ungated clock keep most of their full-load power, since
   their flops see every edge whatever the data. The root with the free-running
   branch, the lanes, the buckets, the timestamp, the dequeue order and
-  ``bac_top_clocking`` carry about two thirds of the idle figure.
+  ``bac_top_clocking`` carry about two thirds of the idle figure. The
+  timestamp holds the ``now`` counter and a 16-bit copy of it for each
+  slice (158 flops), and its copies stand beside ``now`` at the strip's end
+  of the spine, so the free-running branch stays at 143 cells (157 in
+  release 1.0). In run top_12, with the copies beside their slices, that
+  branch took 492 cells and idle power was 15.8%.
 * The pipeline, return, pool and statistics flops and their clock branches
   fall to 1 to 2% of their full-load power. The register gate stays closed in
   both windows, since the workload makes no register access in them.

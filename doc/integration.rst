@@ -9,12 +9,15 @@ a strip along the west edge, and four instances of the hardened partition
 What the ports carry is specified in *Niesen-BAC interface*, and the
 structure, clocking and budgets in *Niesen-BAC plan*.
 
-The figures below come from run top_10 for the top and run slice_15 for the
-slice. The release run of version 1.0 (runs top_11 and slice_16, commit
-fc195fc) rebuilt both levels with one ``make signoff`` from a clean checkout,
-gave the same databases and netlists byte for byte and the same figures, and
-signed both levels off; the release bars of ``signoff run --release`` pass on
-both. Every timing and power figure rests on the abstract SRAM views, which
+The figures below come from the release run of version 1.1, runs top_14 for
+the top and slice_17 for the slice (built from commit 9d4f1a5), which rebuilt
+both levels with one ``make signoff`` from a clean checkout and signed both
+levels off; the release bars of ``signoff run --release`` pass on both. The
+slice is unchanged from release 1.0 (slice_15, slice_16 and slice_17 are the
+same databases byte for byte). The top's outline and pins are those of top_10:
+every pin box of the final database is the same, and so is the number of
+supply wire shapes. Where a section names top_10, its figures hold for top_14.
+Every timing and power figure rests on the abstract SRAM views, which
 have one typical timing view, and is an estimate.
 
 Outline
@@ -164,36 +167,38 @@ balances against them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top_10)
+   * - Figure (top_14)
      - SS
      - TT
      - FF
    * - Mean arrival at the top's registers
-     - 476.2 ps
-     - 353.5 ps
-     - 281.5 ps
-   * - Clock tree path of ``clk`` in the Liberty view, min and max (the min
-       is a slice ``clk`` pin)
-     - 207.1, 501.2 ps
-     - 152.0, 384.4 ps
-     - 120.1, 323.2 ps
+     - 476.6 ps
+     - 353.1 ps
+     - 280.6 ps
+   * - Clock tree path of ``clk`` in the Liberty view, min and max, rising
+       (the min is a slice ``clk`` pin)
+     - 205.4, 507.1 ps
+     - 150.2, 175.0 ps (the max is wrong, see Known limits)
+     - 118.2, 308.5 ps
    * - Every flop and macro clock pin of both levels, earliest to latest
-     - 438.8 to 506.8 ps
-     - 326.9 to 388.3 ps
-     - 261.9 to 326.0 ps
+     - 435.1 to 513.8 ps
+     - 323.5 to 388.4 ps
+     - 258.8 to 315.5 ps
    * - Skew over both levels (limit 100 ps)
-     - 68.0 ps
-     - 61.4 ps
-     - 64.1 ps
+     - 78.7 ps
+     - 64.9 ps
+     - 56.7 ps
    * - Slice ``clk`` pins
-     - 217.2 to 225.9 ps
+     - 215.4 to 231.1 ps
      - not read
-     - 125.0 to 140.6 ps
+     - 123.1 to 142.9 ps
 
 The means at SS and FF and the slice pins come from the flow's final report,
 the TT mean from the sign-off run's port skew check, the Liberty figures from
 the hand-off views, and the spread and skew from ``make check-insertion``. The
-largest insertion, 506.8 ps at SS, is within the 595 ps limit.
+largest insertion, 513.8 ps at SS, is within the 595 ps limit. The four
+slice ``clk`` pins arrive 15.7 ps apart at SS, against the 10 ps of the plan's
+latency table; the slice budgets and flat timing hold with it.
 
 Reset and initialization
 ------------------------
@@ -285,16 +290,16 @@ sees the top grid's drop to the slice supply pins plus the slice grid's own.
    * - ``bac_top``
      - 2.5%
      - 1.71% (``VSS``), 1.55% (``VDD``)
-     - top_10
+     - top_14
    * - ``bac_slice``
      - 0.5%
      - 0.378% (``VSS``), 0.348% (``VDD``)
-     - slice_15
+     - slice_17
 
 The analysis takes 3 mW for each 1R1W and 2 mW for each single-port SRAM, and
 draws each slice's current at its M6 supply pins. The workload run of the
-top's sign-off gave 269.1 mW for the unit at TT, 257.5 mW of which it counts
-as macro power. At 0.70 V that is about 385 mA per rail.
+top's sign-off (top_14) gave 268.4 mW for the unit at TT, 257.5 mW of which
+it counts as macro power. At 0.70 V that is about 383 mA per rail.
 
 Hand-off views
 --------------
@@ -345,19 +350,22 @@ Results
    :header-rows: 1
 
    * - Result (estimates)
-     - top_10
+     - top_14
    * - Flat timing, ``func``, setup at SS
      - +8.4 ps, no failing endpoint
    * - Flat timing, ``func`` and ``shift``, hold at FF
-     - +4.7 ps, no failing endpoint
+     - +5.5 ps, no failing endpoint
    * - Flat timing, ``shift``, setup at SS
-     - +5,573.1 ps
+     - +5,556.2 ps
    * - Request bus into the slices
-     - +174.6 ps setup at SS, +39.0 ps hold at FF
+     - +360.6 ps setup at SS, +40.6 ps hold at FF
    * - Return bus out of the slices
-     - +269.8 ps setup at SS, +11.4 ps hold at FF
+     - +252.7 ps setup at SS, +41.6 ps hold at FF
+   * - Slice port budgets, the top's use
+     - request 295.7 of 320 ps, return 248.8 of 260 ps at SS, no hold past
+       the mean edge at FF (*Niesen-BAC slice port budgets*)
    * - Idle power, standard cells
-     - 3.843 of 32.603 mW at full load, 11.8% (limit 15%)
+     - 3.850 of 32.667 mW at full load, 11.8% (limit 15%)
 
 Flat timing reads both levels' final netlists and SPEF with all four slices
 placed, and is described in *Niesen-BAC flat timing*. The idle figure is the
@@ -371,14 +379,19 @@ Known limits
 * The SRAMs are ASAP7 platform abstracts with one typical timing view, which
   timing derates by 10%. Every timing and power figure here is an estimate,
   and the platform has no layout for them.
-* Release 1.0 is signed off from one ``make signoff`` on a clean checkout
-  (runs slice_16 and top_11). The hand-off views of that run are listed with
+* Release 1.1 is signed off from one ``make signoff`` on a clean checkout
+  (runs slice_17 and top_14). The hand-off views of that run are listed with
   their SHA-256 in the project's hand-off manifest.
-
-* The top does not yet keep to the slice port budgets on its side of
-  the slice buses, although flat timing closes on them (*Niesen-BAC plan*,
-  section Slice port budgets).
-* ``bac_slice`` passed its whole sign-off run (slice_15).
+* The TT Liberty view of ``bac_top`` gives ``clk`` a rising maximum clock
+  tree path of 175.0 ps, where the latest rising clock pin arrives at
+  388.4 ps (the falling figure, 403.6 ps, and the SS and FF views, 507.1 and
+  308.5 ps, are in line with the tree). Release 1.0's TT view gave 384.4 ps.
+  The cause in the view writer is not found; a parent that balances against
+  the TT view must take the maximum from the SS or FF view scaled, or from
+  the table above.
+* The four slice ``clk`` pins arrive 15.7 ps apart at SS, against the plan's
+  10 ps (8.7 ps at the tree stage; routing moved ``u_slice1`` later).
+* ``bac_slice`` passed its whole sign-off run (slice_17).
 * The result tables of *Niesen-BAC flat timing*, *Niesen-BAC idle power* and
   *Niesen-BAC slice port budgets* are written by ``make doc-tables`` and name
   the run they were made from in their first line.

@@ -11,8 +11,8 @@ placements (*Niesen-BAC plan*, section Slice port budgets).
 
 The tables below are written by ``scripts/doc_tables``. The comment on the
 first line of the included fragment names the run and commit that they come
-from. In this version that is run top_11, the release run, whose databases and
-netlists equal top_10's byte for byte, and whose reports ``make doc-tables`` read.
+from. In this version that is run top_14, the release run of version 1.1,
+whose reports ``make doc-tables`` read.
 
 Budgets
 -------
@@ -91,27 +91,31 @@ modes.
 Reading the tables
 ------------------
 
-For run top_11 (the layout of top_10):
+For run top_14 (release 1.1):
 
-* Flat timing closes on every port group in all four placements at SS and
-  FF, but the top does not keep to the budgets, and
-  ``make check-slice-budgets`` fails. The request bus takes 321.9 to 480.8 ps
-  of its 320 ps, the most on the far slices, because each ``req_now`` bit is
-  one net to all four slices. The control pins of the far slices take up to
-  398.3 ps, and the return bus of ``u_slice1`` takes 271.1 ps of its 260 ps.
-  At FF the top asks the return outputs of ``u_slice0`` and ``u_slice2`` to
-  hold 63.4 and 34.1 ps after the mean edge, against 25 ps. Every input
-  meets its early budget, by 18.5 ps or more. Flat timing still closes
-  because the slice's paths behind its pins are shorter than its budgets
-  allow (*Niesen-BAC plan*, section Slice port budgets).
-* The tightest hop is the return bus into the top at FF, with 11.4 ps of hold
-  on ``u_slice0``. The near slices (``u_slice0``, ``u_slice2``) have the least
-  hold margin on that bus.
+* The top keeps to every budget at all four placements, and
+  ``make check-slice-budgets`` passes. The request bus takes 205.2 to
+  295.7 ps of its 320 ps, the most on the far slices (``u_slice1``,
+  ``u_slice3``), the control pins up to 279.6 ps, and the return bus up to
+  248.8 ps of its 260 ps (``u_slice1``, 11.2 ps inside). At FF every input
+  arrives 20.5 ps or more after the mean edge, and no return output must
+  hold past it: the top needs them held to 13.0 ps before the edge at the
+  latest, against the 25 ps after it that the budget allows.
+* Release 1.0 (run top_11) failed the check: the request bus took up to
+  480.8 ps, because each ``req_now`` bit was one net to all four slices, and
+  at FF the top asked the return outputs of ``u_slice0`` to hold 63.4 ps
+  after the mean edge. Each slice now has its own copy of the ``now``
+  counter, and the top is laid out against budget views of the slice
+  (*Niesen-BAC plan*, section Slice port budgets).
+* The tightest hop in flat timing is a scan hop into ``u_slice3`` at FF, with
+  12.2 ps of hold in ``shift``; on the buses it is the return bus into the
+  top at FF, with 41.6 ps of hold on ``u_slice2``.
 * Read at the first buffer inside each slice, the four ``clk`` pins arrive
-  within 9.4 ps of each other at SS, 13.6 ps at TT and 16.2 ps at FF. The
+  within 16.2 ps of each other at SS, 18.7 ps at TT and 20.4 ps at FF. The
   latency table asks for 10 ps at SS (*Niesen-BAC plan*, section Latency
-  table).
-* The skew over both levels is 68.0 ps at SS, within its 100 ps limit.
+  table), so this is a miss, open as review item DR-40. The budgets count
+  from each instance's own mean flop edge, so they hold with it.
+* The skew over both levels is 78.7 ps at SS, within its 100 ps limit.
 
 Regenerating
 ------------

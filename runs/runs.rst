@@ -163,6 +163,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 3590 (52.5%)
+   * - :doc:`slice_17 <release_1_1>`
+     - ``bac_slice``
+     - release 1.1: clean checkout to GDS in one ``make signoff``, whole sign-off and release runs, PASS; slice_16 reproduced byte for byte
+     - +8.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 3590 (52.5%)
    * - :doc:`top_01_first_placement`
      - ``bac_top``
      - placement repair
@@ -280,6 +289,15 @@ with parasitics extracted from the layout, hold then after repair.
      - not reached
      - not reached
      - not kept
+   * - :doc:`top_14 <release_1_1>`
+     - ``bac_top``
+     - release 1.1: clean checkout to GDS in one ``make signoff``, slice counters held by the timestamp, two ECO rounds, SLVT ECO, whole sign-off and release runs, PASS, flat timing, checks (idle power 11.8%, slice budgets met)
+     - +14.8 (+2.2 global route, budget views)
+     - 0 (0 global route, budget views)
+     - +5.5 (+9.1 global route)
+     - global route 0
+     - 0
+     - 33411 (85.2%)
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

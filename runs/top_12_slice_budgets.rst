@@ -172,4 +172,6 @@ After this run
   top's parasitics estimated from placement, ``make check-idle-power`` gave
   11.5% of full load (3.705 of 32.093 mW) and ``make check-slice-budgets``
   passed at all four slices (request 282.9 ps at most, return 231.4 ps).
-  These are estimates; no routed layout has been made from it yet.
+  These are estimates. The routed layout made from it is the release run
+  of version 1.1 (run top_14, *Release 1.1: slice_17 and top_14, one make
+  signoff from a clean checkout*), where idle power was 11.8%.

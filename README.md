@@ -10,7 +10,7 @@ register port. It surrounds four instances of the hardened partition
 `bac_slice`, each of which owns 1,024 queues as SEC-DED records in eight 128x64
 1R1W SRAMs. The design runs on one clock at 889 ps (1.125 GHz) in ASAP7.
 
-![bac_top after routing (run top_10): the strip logic (orange) and configuration banks (brown) on the west, four slices (light blue, their logic mid blue, record banks dark blue), the spine and vertical channel (light green) with their top cells (green), buses grey, pins red; supply straps left out](runs/bac_top.png)
+![bac_top after routing (run top_14, release 1.1): the strip logic (orange) and configuration banks (brown) on the west, four slices (light blue, their logic mid blue, record banks dark blue), the spine and vertical channel (light green) with their top cells (green), buses grey, pins red; supply straps left out](runs/bac_top.png)
 
 The specification is in `doc/`: the plan with its sizes, floorplan and clocking
 (`doc/plan.rst`), the ports, buses, registers and ordering rules
@@ -20,85 +20,95 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 
 ## Status
 
-Release 1.0 is commit fc195fc. One `make -j4 signoff` from a clean checkout
-of that commit, with an empty build folder, ran in 3 h 19 min (13:52 to
-17:12 UTC on 2026-12-25, run slice_16 and top_11, `runs/release_1_0.rst`)
-and gave a SIGNOFF PASS for `bac_slice` and for `bac_top`, flat timing over
-both levels closed in `func` and `shift` at SS and FF, and `make checks`
-passed. `signoff run --release` then passed on both levels at the same
-checkout, and `make handoff` wrote the views whose manifest is
-`runs/handoff_manifest.tsv`. That release stays buildable from its commit.
-The targets table below gives its figures unless a row names another run.
+Release 1.1 is built from commit 9d4f1a5; the commits after it add only the
+release run's records and documents (`git diff 9d4f1a5 -- rtl constraints
+flow scripts tests signoff/*.toml` is empty). One `make -j4 signoff` from a
+clean checkout of 9d4f1a5, with an empty build folder, ran in 3 h 22 min
+(04:42 to 08:04 UTC on 2026-12-26, runs slice_17 and top_14,
+`runs/release_1_1.rst`) and gave a SIGNOFF PASS for `bac_slice` (28 checks)
+and for `bac_top` (29 checks), flat timing over both levels closed in
+`func` and `shift` at SS and FF, and `make checks` passed, the slice budget
+check included. `signoff run --release` then passed on both levels at the
+same checkout (29 and 30 checks, lock and record compared), and
+`make handoff` wrote the views whose manifest is
+`runs/handoff_manifest.tsv`. The targets table below gives that run's
+figures. Release 1.0 (commit fc195fc, runs slice_16 and top_11,
+`runs/release_1_0.rst`) stays buildable from its commit.
 
-Release 1.1 is in progress. The top has been rebuilt once on the changes so
-far, as run top_12 at commit a95bd5a (`runs/top_12_slice_budgets.rst`), with
-the slice of release 1.0 unchanged. Run top_12 is not a release, and no
-clean `make signoff` has been run since release 1.0.
+What changed from release 1.0 (review items in `doc/design_review.rst`):
 
-- Closed in run top_12: the top keeps its side of the slice port budgets at
-  all four slices (`make check-slice-budgets`, new in `make checks`, which
-  release 1.0 fails), by a copy of the `now` counter for each slice, budget
-  views of the slice in the top's flow and 60 um repeaters (*Niesen-BAC
-  plan*, section Slice port budgets, review item DR-24).
-  `spill_credit_ready` is constrained at its own 400 ps. The ECO reroutes
-  only the nets whose pins or cells moved. The SRAM clock pins of the flat
-  design are held to 60 ps at TT by `make check-clock-slew`. Sign-off of
-  top_12 gave SIGNOFF PASS (29 checks) once the slice's own run had been
-  repeated after the top's RTL change, and flat timing closed.
-- Closed in the bench: two of the ten mutants that survived release 1.0
-  are now caught (DR-26, DR-31), and the other eight are listed as
-  equivalent or unreachable at the ports with their reasons (DR-25, DR-27
-  to DR-30, DR-32 to DR-34).
-- Open: idle power was 15.8% of full load in top_12, against 15%, because
-  the slice counters spread the ungated clock tree (DR-39, the one row in
-  `signoff/pending`). The counters are now held by the timestamp, and on
-  top_12's floorplan that tree took 21 leaf buffers at the tree stage
-  against 329, with idle power at 11.5% on placement parasitics, but no
-  routed layout has been made from it. The gap between
-  the ECO's own figure and the extraction remains (DR-36). The
-  configuration banks lead the flops by 5.4 to 21.1 ps; the plan derives
-  that this is enough, and a branch of their own stopped global routing
-  (DR-37). The release run, the release sign-off runs and the hand-off of
-  1.1 are still to come.
-- Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
-  slice port budgets (`doc/slice_budgets.rst`), flat timing
-  (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
-  are written by `make doc-tables`. The slice budget tables come from run
-  top_11 (release 1.0), whose use of the budgets they show failing. The
-  hand-off manifest of the release views is `runs/handoff_manifest.tsv`.
-- Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
-  23,724 in release 1.0 (24,333 with the slice counters in top_12), against
-  the first estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
+- The top keeps its side of the slice port budgets at all four slices (DR-24):
+  a 16-bit copy of the `now` counter for each slice, held beside `now` at the
+  strip's end of the spine, budget views of the slice in the top's flow, and
+  60 um repeaters (*Niesen-BAC plan*, section Slice port budgets).
+  `make check-slice-budgets` is part of `make checks`; release 1.0 fails it
+  (480.8 ps of 320, 271.1 of 260, 63.4 ps of hold against 25), release 1.1
+  passes it (295.7, 248.8, none).
+- `spill_credit_ready` is constrained at its own 400 ps (DR-35).
+- The ECO reroutes only the nets whose pins or cells moved (DR-36): 200 and
+  55 nets in top_14, against 11,691 and 6,901 neighbour nets cleared in
+  top_10.
+- `make check-clock-slew` holds the 68 SRAM clock pins of the flat design to
+  60 ps at TT (DR-38). The configuration banks' measured clock lead is
+  derived as enough in the plan (DR-37).
+- The bench kills two more mutants (DR-26, DR-31); the other eight survivors
+  of release 1.0 are listed as equivalent or unreachable at the ports, with
+  their reasons (DR-25, DR-27 to DR-30, DR-32 to DR-34).
+- The slice is unchanged: its databases, netlists and views are those of
+  release 1.0 byte for byte.
+
+Open, and listed:
+
+- The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
+  10 ps (DR-40). Skew over both levels, flat timing and every slice budget
+  pass with it; the cause in the routed clock nets is not found.
+- The TT Liberty view of `bac_top` gives a rising maximum clock tree path of
+  175.0 ps for `clk`, against the tree's 388.4 ps (DR-41); the SS and FF
+  views are in line with the tree.
+- The ECO's own slack estimate and the extraction still differ by up to
+  54 ps (DR-36); the SLVT stage, which keeps every wire, closes timing.
+- The bank-read mutant of the slice (DR-27) cannot be seen at the ports, and
+  sign-off's design check refuses a probe inside the design.
+- `signoff/pending` is empty.
+
+Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
+slice port budgets (`doc/slice_budgets.rst`), flat timing
+(`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
+are written by `make doc-tables` from run top_14.
+
+Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
+24,333 (23,724 in release 1.0, before the slice counters), against the first
+estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_15 = slice_16 |
-| Clock at SS, top | 889 ps | WNS +15.1 ps, TNS 0, routed and extracted | top_10 = top_11 |
-| Hold, slice | 0 ps after 8 ps uncertainty | worst +7.8 ps at FF | slice_15 = slice_16 |
-| Hold, top | 0 ps after 8 ps uncertainty | worst +4.7 ps at FF | top_10 = top_11 |
-| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +4.7 ps at FF; `shift`: setup +5.6 ns, hold +4.7 ps; request bus +174.6 ps setup at SS, return bus +11.4 ps hold at FF | top_10 = top_11 |
-| Insertion delay | 595 ps | 506.8 ps at SS, flat over both levels | top_10 = top_11 |
-| Skew over both levels | 100 ps | 68.0 ps at SS, 64.1 ps at FF, 61.4 ps at TT | top_10 = top_11 |
-| Slice `clk` pins | one arrival within 10 ps | 217.2 to 225.9 ps at SS (8.7 ps) | top_10 = top_11 |
-| Clock pin slew | 60 ps at TT | top: worst 23.5 ps at TT over 3,379 flop clock pins (sign-off); inside the tree up to 174 ps at a leaf buffer input, which no limit covers | top_10 = top_11 |
-| Macro clock pin slew, flat | 60 ps at TT | worst 55.0 ps over the 68 SRAM clock pins (u_slice0/u_bank7), flops 41.2 ps, `make check-clock-slew` | top_12 |
-| Slice port budgets, top's use | inputs 320 ps late and 0 ps early, outputs 260 ps late and -25 ps early | request 294.9 ps (u_slice1), return 254.8 ps (u_slice3) at SS; at FF every input arrives 17.2 ps or more after the mean edge and no return output must hold past it; release 1.0 took 480.8 ps and 271.1 ps and asked 63.4 ps of hold | top_12 |
-| Scan chains, flat | a pattern through every chain | 8 chains, 7,171 flops, no mismatch | top_10 = top_11 |
-| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_10 = top_11 |
-| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.46% | slice_15 = slice_16, top_10 = top_11 |
-| SLVT share | at most 32% of cells | slice 0.24%, top 15.36% | slice_15 = slice_16, top_10 = top_11 |
-| Idle power | at most 15% of full load | 11.8% (standard cells 3.843 of 32.603 mW, from the workload run on the final netlists with parasitics); 15.8% in top_12, a miss | top_10 = top_11 |
-| Slice utilization | 52% | 52.5% as routed | slice_15 = slice_16 |
-| Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_15 = slice_16 |
-| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,111 um², spine 11.88 um, channel 12.00 um | top_10 = top_11 |
-| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_15 = slice_16, top_10 = top_11 |
+| Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_17 |
+| Clock at SS, top | 889 ps | WNS +14.8 ps, TNS 0, routed and extracted | top_14 |
+| Hold, slice | 0 ps after 8 ps uncertainty | worst +7.8 ps at FF | slice_17 |
+| Hold, top | 0 ps after 8 ps uncertainty | worst +5.5 ps at FF | top_14 |
+| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +5.5 ps at FF; `shift`: setup +5.6 ns, hold +5.5 ps; request bus +360.6 ps setup at SS, return bus +41.6 ps hold at FF | top_14 |
+| Insertion delay | 595 ps | 513.8 ps at SS, flat over both levels | top_14 |
+| Skew over both levels | 100 ps | 78.7 ps at SS, 56.7 ps at FF, 64.9 ps at TT | top_14 |
+| Slice `clk` pins | one arrival within 10 ps (plan) | 215.4 to 231.1 ps at SS (15.7 ps), a miss (DR-40) | top_14 |
+| Clock pin slew | 60 ps at TT | top: worst 46.5 ps at TT over 3,443 flop clock pins (sign-off); inside the tree up to 98.4 ps at SS at a leaf buffer input, which no limit covers | top_14 |
+| Macro clock pin slew, flat | 60 ps at TT | worst 55.0 ps over the 68 SRAM clock pins (u_slice0/u_bank7), flops 46.5 ps, `make check-clock-slew` | top_14 |
+| Slice port budgets, top's use | inputs 320 ps late and 0 ps early, outputs 260 ps late and -25 ps early | request 295.7 ps (u_slice3), control 279.6 ps (u_slice1), return 248.8 ps (u_slice1) at SS; at FF every input arrives 20.5 ps or more after the mean edge and no return output must hold past it; release 1.0 took 480.8 ps and 271.1 ps and asked 63.4 ps of hold | top_14 |
+| Scan chains, flat | a pattern through every chain | 8 chains, 7,235 flops, no mismatch | top_14 |
+| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_14 |
+| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.49% | slice_17, top_14 |
+| SLVT share | at most 32% of cells | slice 0.24%, top 15.87% | slice_17, top_14 |
+| Idle power | at most 15% of full load | 11.8% (standard cells 3.850 of 32.667 mW, from the workload run on the final netlists with parasitics) | top_14 |
+| Slice utilization | 52% | 52.5% as routed | slice_17 |
+| Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_17 |
+| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,112 um², spine 11.88 um, channel 12.00 um | top_14 |
+| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_17, top_14 |
 | Decisions per cycle | at least 1.5 | 2.429 | bench test=workload |
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
-| Coverage | 90% of lines and branches | top 100% / 98.98%, slice 100% / 100% | signoff coverage, top_10 = top_11, slice_15 = slice_16 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; slice 29 of 30, 19 of 20 (release 1.0: 26, 17; 28, 19) | signoff mutants with the bench of this commit, after top_12 |
+| Coverage | 90% of lines and branches | top 100% / 98.99%, slice 100% / 100% | signoff coverage, top_14, slice_17 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; slice 29 of 30, 19 of 20 (release 1.0: 26, 17; 28, 19) | signoff mutants, top_14, slice_17 |
 
 ## Building and testing
 
@@ -117,7 +127,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; 3 h 19 min with `-j4` on 15 cores (release 1.0), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; 3 h 22 min with `-j4` on 15 cores (release 1.1; 3 h 19 min for release 1.0), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make slice-handoff` | `bac_slice` to GDS with its LEF, Liberty for SS, TT and FF, netlist, SPEF and SDCs |
 | `make top-handoff` | `bac_top` to GDS with the same set of views |
 | `make top-flat-timing` | flat timing over both levels' final netlists and SPEF, `func` and `shift`, at SS and FF |
