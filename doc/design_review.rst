@@ -422,6 +422,9 @@ figures, and the records of those runs are in ``runs/``.
        arrives at 388.4 ps. The falling figure (403.6 ps) and the SS and FF
        views are in line with the tree; release 1.0's TT view gave 384.4 ps.
      - minor
-     - Not fixed; the cause in the view writer is not found. The hand-off
-       notes give the tree's figures at TT from the flat checks.
+     - Not fixed; the cause in the view writer is not found. Writing the
+       view again from the same inputs gives the same file, and in that
+       session ``report_clock_latency`` gives rising latencies of 162.4 to
+       358.5 ps over the top's sinks, so the view's figure is not the tree's.
+       The hand-off notes give the tree's figures at TT from the flat checks.
      - Read in the hand-off views of run top_14. Open.
