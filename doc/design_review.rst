@@ -411,9 +411,17 @@ figures, and the records of those runs are in ``runs/``.
        of the plan's latency table. The tree stage had them 8.7 ps apart;
        routing moved ``u_slice1`` 9.5 ps later. Top_12 had 16.7 ps.
      - minor
-     - Not fixed in release 1.1; the cause in the routed clock nets is not
-       found. Each slice's budgets count from its own mean flop edge, so
-       they hold with the spread.
+     - Not fixed in release 1.1. The tree is balanced on wires estimated
+       from placement. Timed on the tree-stage database with that estimate
+       and on the final one with the extraction (late paths at SS, after
+       this run): the three repeater wires of ``u_slice1``'s chain carry
+       14.7, 13.4 and 10.2 fF routed against 12.1, 12.1 and 9.4 fF
+       estimated, and its chain arrives 10.0 ps later, while the one long
+       wire into ``u_slice2``'s pin is 5.5 ps faster routed than estimated.
+       A fix is to balance the four slice chains again on the routed
+       database, by resizing their delay buffers in the ECO. Each slice's
+       budgets count from its own mean flop edge, so they hold with the
+       spread.
      - Run top_14: skew over both levels 78.7 ps at SS (limit 100), every
        slice budget met, flat timing closed. Open.
    * - DR-41

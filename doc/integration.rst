@@ -390,7 +390,9 @@ Known limits
   the TT view must take the maximum from the SS or FF view scaled, or from
   the table above.
 * The four slice ``clk`` pins arrive 15.7 ps apart at SS, against the plan's
-  10 ps (8.7 ps at the tree stage; routing moved ``u_slice1`` later).
+  10 ps (8.7 ps at the tree stage; the routed wires of ``u_slice1``'s clock
+  chain carry more capacitance than the placement estimate on which the tree
+  was balanced, and arrive later).
 * ``bac_slice`` passed its whole sign-off run (slice_17).
 * The result tables of *Niesen-BAC flat timing*, *Niesen-BAC idle power* and
   *Niesen-BAC slice port budgets* are written by ``make doc-tables`` and name

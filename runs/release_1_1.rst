@@ -273,7 +273,11 @@ Misses and what was not run
   215.4 ps, ``u_slice3`` 223.1, ``u_slice0`` 230.4, ``u_slice1`` 231.1),
   against the plan's 10 ps. The tree stage had them 8.7 ps apart (218.2 to
   226.9 ps); routing moved ``u_slice1`` 9.5 ps later. Top_12 had 16.7 ps.
-  The cause in the routed clock nets is not yet found (DR-40). Skew over
+  The tree is balanced on wires estimated from placement: routed, the three
+  repeater wires of ``u_slice1``'s chain carry 10.2 to 14.7 fF against 9.4
+  to 12.1 fF estimated, and the long last wire into ``u_slice2`` is faster
+  than estimated (DR-40, read after this run on its tree-stage and final
+  databases). Skew over
   both levels (78.7 ps, limit 100), flat timing and every slice budget
   pass with it.
 * The slice's whole sign-off run inside ``make signoff`` and the top's did

@@ -61,7 +61,9 @@ Open, and listed:
 
 - The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
   10 ps (DR-40). Skew over both levels, flat timing and every slice budget
-  pass with it; the cause in the routed clock nets is not found.
+  pass with it. The tree is balanced on wires estimated from placement, and
+  the routed repeater wires of the far slice's clock chain carry more
+  capacitance than estimated.
 - The TT Liberty view of `bac_top` gives a rising maximum clock tree path of
   175.0 ps for `clk`, against the tree's 388.4 ps (DR-41); the SS and FF
   views are in line with the tree.
