@@ -440,19 +440,19 @@ ignored. Registers of a class of
      - ``now``
    * - 0x014
      - ``ECC_CORRECTED``
-     - RO
+     - RW
      - 0
-     - Slice cycles with a corrected record read, all slices, wraps
+     - Slice cycles with a corrected record read, all slices, stops at 0xFFFFFFFF
    * - 0x018
      - ``ECC_UNCORRECTABLE``
-     - RO
+     - RW
      - 0
-     - Slice cycles with an uncorrectable record read, all slices, wraps
+     - Slice cycles with an uncorrectable record read, all slices, stops at 0xFFFFFFFF
    * - 0x01C
      - ``DEQ_ERRORS``
-     - RO
+     - RW
      - 0
-     - Dequeues longer than the occupancy, wraps
+     - Dequeues longer than the occupancy, stops at 0xFFFFFFFF
    * - 0x020
      - ``CFG_INDEX``
      - RW
@@ -538,6 +538,21 @@ dequeues accepted before it) and may include events up to 8 cycles after
 write to ``SHARED_LIMIT``, ``CLASS_LIMIT`` or ``CLASS_AGE_EXP`` may see the old or
 the new value. After a write to ``TICK_SHIFT`` the phase of the next tick is
 free.
+
+The error counters ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS``
+take the written value, so software clears them with a write of 0 and needs no
+reset. A count that would pass 0xFFFFFFFF, also by up to four events of one
+cycle, stays at 0xFFFFFFFF until it is written or reset. Inside the unit a write
+takes effect at the clock edge that ends the ``reg_ack`` cycle, and it wins over
+the events counted at that edge, which are lost. At the ports this gives a
+window: an event of an operation accepted 32 or more cycles before the access
+starts is overwritten, one of an operation accepted more than 8 cycles after
+``reg_ack`` is counted on top of the written value, and one in between may be
+either. A write is taken on an idle, parked unit as on a busy one. Reset clears
+the counters, also in the cycle of a write. Release 1.1 and earlier have these
+three counters read-only and wrapping, and ignore writes to them. From release
+1.2 they are as above. The class counters are read-only and wrap in every
+release.
 
 Drops and spills are counted under the record's class after the decision.
 Counters that count more than one event in a cycle add them all. A record's class

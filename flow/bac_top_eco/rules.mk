@@ -1,0 +1,37 @@
+# ECO BUILD
+# The ECO starts from the frozen top's final database, which the bac_top
+# rules build from the frozen RTL and scripts. Its RTL and bench are the
+# frozen ones with the patches in eco/ applied to a copy.
+BAC_ECO_BUILD := build/bac_top_eco
+BAC_ECO_SRC := $(BAC_ECO_BUILD)/src
+BAC_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+BAC_ECO_SOURCES := $(BAC_ECO_SRC)/files.sha256
+BAC_ECO_SYNTH_V := $(BAC_ECO_BUILD)/synth/1_2_yosys.v
+ECO_FROZEN_INPUTS := $(sort $(wildcard rtl/*.sv tb/*))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources:
+	@scripts/run_stage $(BAC_ECO_SOURCES) $(BAC_ECO_BUILD)/logs/0_sources.log \
+	  $(ECO_FROZEN_INPUTS) $(BAC_ECO_PATCHES) scripts/apply_eco -- \
+	  scripts/apply_eco $(BAC_ECO_SRC) $(BAC_ECO_PATCHES)
+
+# SYNTHESIS
+# The patched RTL is synthesized as the frozen top was, for the equivalence
+# check of the final netlist. The layout is not built from it.
+ECO_RTL = $(shell $(PYTHON) scripts/design_files designs/bac_top_eco.json)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/bac_top/config.mk PROJECT_DIR=$(CURDIR) \
+  TOP_RTL="$(addprefix $(CURDIR)/,$(ECO_RTL))" \
+  WORK_HOME=$(CURDIR)/$(BAC_ECO_BUILD)/orfs \
+  RESULTS_DIR=$(CURDIR)/$(BAC_ECO_BUILD)/synth \
+  LOG_DIR=$(CURDIR)/$(BAC_ECO_BUILD)/logs/synth \
+  REPORTS_DIR=$(CURDIR)/$(BAC_ECO_BUILD)/reports/synth \
+  OBJECTS_DIR=$(CURDIR)/$(BAC_ECO_BUILD)/orfs/objects \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+eco-synth: eco-sources
+	@scripts/run_stage $(BAC_ECO_SYNTH_V) $(BAC_ECO_BUILD)/logs/1_synth.log \
+	  $(BAC_ECO_SOURCES) flow/bac_top/config.mk flow/bac_top/synth_canonicalize.tcl constraints/bac_top_func.sdc -- \
+	  sh -c '$(ECO_ORFS) clean_synth && $(ECO_ORFS) $(CURDIR)/$(BAC_ECO_SYNTH_V)'
+	@grep -E "Number of cells|Chip area" $(BAC_ECO_BUILD)/reports/synth/synth_stat.txt | tail -n 2
