@@ -944,6 +944,69 @@ placed top missed setup on ``rst_n`` to ``u_clocking.pipe_enable`` (run top_08).
 A later RTL change needs a reason from a report, a review or a failing test,
 which its commit message and a record in ``runs/`` give.
 
+Error counter ECO
+-----------------
+
+Release 1.2 makes ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS``
+writable and saturating (*Niesen-BAC interface*, section Register port) as an
+ECO on release 1.1's routed top. The frozen RTL, bench, constraints and flow
+scripts stay as they are, and ``make`` rebuilds the frozen top from them. The
+RTL and bench changes are the patches in ``eco/``, which ``make eco-sources``
+applies to a copy. The slice, the top's ports and its clock tree do not change.
+
+The counters stay on the pool clock. After a request is sampled at edge *s*,
+the register clock runs from *s* + 2, ``DECODE`` writes the other registers at
+*s* + 3, and the pool clock's gate, which follows ``register_busy``, lets its
+first edge through at *s* + 4. A counter write at *s* + 3 would be lost on a
+parked unit. The counters therefore take the write at the edge that ends the
+``reg_ack`` cycle, *s* + 4, decoded from ``reg_ack``, ``write_q`` and
+``address_q``, which hold until the port is idle again. A write wins over the
+events counted at the same edge.
+
+The edit works on the synthesized next value of each counter flop and leaves
+the adders as they are:
+
+* Each counter bit's ``D`` net is cut and passed through one OA22,
+  ``(write_n | data) & (next | take)``, where ``take`` is a write or a carry
+  out. With at most four events a cycle, a carry out of bit 31 shows as bit 31
+  set before the sum and clear after it, so no adder changes.
+* The write data come inverted from the ``wdata_q`` flops (``QN``), so 32
+  inverters serve all three counters.
+* The write decode takes seven cells shared by the counters, and each counter
+  has three more (its write NAND, the carry OR3 and the ``take`` NAND).
+
+That makes 96 + 32 + 7 + 9 = 144 cells, and none is removed. The nets whose
+pins change are the 96 cut ``D`` nets and the 96 new ones, 32 inverted and 32
+true write data nets, the 13 flop outputs of the decode (ten address bits,
+``reg_ack``, ``write_q`` and the core reset), the 7 decode nets, the 9 nets of
+the counters' own cells and the three bit-31 outputs, 288 in all. The frozen
+top's ECO rounds cleared 25 to 28 neighbouring nets for each new or moved
+cell (2,356 for 93 cells and 772 for 28 in run top_14), so the 144 cells can
+clear about 4,000. The goals in ``signoff/bac_top_eco.toml`` are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_added``
+     - 200 or fewer
+     - 144 cells of the change, and up to 56 buffers of repair
+   * - ``cells_removed``
+     - 0
+     - the change only adds cells
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``nets_rerouted``
+     - 4,400 or fewer
+     - 288 nets of the change and about 28 neighbours for each new cell
+
+Repair after the edit adds buffers and sizes only the change's own cells,
+and swaps start cells only to their Vt twins, which keep their footprint. The
+last round is the Vt swap, which keeps every wire.
+
 Sign-off names
 --------------
 

@@ -11,6 +11,31 @@ synth = "build/bac_top_eco/synth/1_2_yosys.v"
 odb = "build/bac_top_eco/6_final.odb"
 gds = "build/bac_top_eco/6_final.gds"
 
+# The ECO edits the frozen top's final database. Its goals are derived in
+# the plan, section Error counter ECO, from the change's size: 144 cells and
+# the 288 nets that they touch, and about 28 neighbouring nets cleared for
+# each new cell, as in the frozen top's own ECO rounds.
+[frozen]
+start = "build/bac_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the error counter change is an ECO on the routed top, release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4400
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bac_top_func.sdc"]

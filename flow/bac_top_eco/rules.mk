@@ -35,3 +35,181 @@ eco-synth: eco-sources
 	  $(BAC_ECO_SOURCES) flow/bac_top/config.mk flow/bac_top/synth_canonicalize.tcl constraints/bac_top_func.sdc -- \
 	  sh -c '$(ECO_ORFS) clean_synth && $(ECO_ORFS) $(CURDIR)/$(BAC_ECO_SYNTH_V)'
 	@grep -E "Number of cells|Chip area" $(BAC_ECO_BUILD)/reports/synth/synth_stat.txt | tail -n 2
+
+# STAGES
+# Every stage reads the frozen top's set-up: its slice views, budget views
+# and flow SDC. The extraction and final scripts are the frozen top's own.
+BAC_ECO_EDIT_ODB := $(BAC_ECO_BUILD)/7_1_edit.odb
+BAC_ECO_REPAIR_ODB := $(BAC_ECO_BUILD)/7_2_repair.odb
+BAC_ECO_VT_ODB := $(BAC_ECO_BUILD)/7_3_vt.odb
+BAC_ECO_FINAL_ODB := $(BAC_ECO_BUILD)/6_final.odb
+BAC_ECO_GDS := $(BAC_ECO_BUILD)/6_final.gds
+BAC_ECO_NETLIST := $(BAC_ECO_BUILD)/6_final.v
+BAC_ECO_DEF := $(BAC_ECO_BUILD)/6_final.def
+BAC_ECO_SPEF := $(BAC_ECO_BUILD)/6_final.spef
+BAC_ECO_FINAL_REPORT := $(BAC_ECO_BUILD)/reports/6_final.txt
+BAC_ECO_FLAT_REPORT := $(BAC_ECO_BUILD)/reports/flat_timing
+BAC_ECO_SIGNOFF := $(BAC_ECO_BUILD)/signoff_full
+ECO_SCRIPTS := flow/bac_top_eco/common.tcl $(TOP_ROUTED_SETUP)
+ECO_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) STAGE_REPORTS=$(BAC_ECO_BUILD)/reports \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_IMPL_LIB_SS) SLICE_LIB_FF=$(TOP_IMPL_LIB_FF) $(4) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top_eco/$(3).tcl
+
+.PHONY: eco-edit eco-repair eco-vt eco-final eco-gds eco-final-report eco-image eco-flat-timing \
+  eco-views eco-spef eco-handoff eco-frozen eco-signoff eco-clean
+
+# The change's cells are added to the frozen final database, placed in free
+# sites with every start cell locked, and their nets routed.
+eco-edit: top-final
+	@mkdir -p $(BAC_ECO_BUILD)/reports
+	@scripts/run_stage $(BAC_ECO_EDIT_ODB) $(BAC_ECO_BUILD)/logs/7_1_edit.log \
+	  $(BAC_TOP_FINAL_ODB) $(ECO_SCRIPTS) flow/bac_top_eco/edit.tcl -- \
+	  $(call ECO_OPENROAD,$(BAC_TOP_FINAL_ODB),$(BAC_ECO_EDIT_ODB),edit)
+	@grep -E "^(edit|eco):|^detailed route:" $(BAC_ECO_BUILD)/logs/7_1_edit.log
+
+# Repair on the edit's own extraction, with new buffers and the change's own
+# cells only.
+eco-repair: eco-edit
+	@scripts/run_stage $(BAC_ECO_REPAIR_ODB) $(BAC_ECO_BUILD)/logs/7_2_repair.log \
+	  $(BAC_ECO_EDIT_ODB) $(ECO_SCRIPTS) flow/bac_top/extract.tcl flow/bac_top_eco/repair.tcl -- \
+	  sh -c '$(call TOP_OPENROAD,$(BAC_ECO_EDIT_ODB),$(BAC_ECO_EDIT_ODB:.odb=.spef),extract) && \
+	    $(call ECO_OPENROAD,$(BAC_ECO_EDIT_ODB),$(BAC_ECO_REPAIR_ODB),repair,STAGE_SPEF=$(BAC_ECO_EDIT_ODB:.odb=.spef))'
+	@grep -E "^eco( repair)?:|^detailed route:" $(BAC_ECO_BUILD)/logs/7_2_repair.log
+
+# The last round swaps cells to their SLVT twins only, which keeps every wire
+# and so the parasitics that it reads.
+eco-vt: eco-repair
+	@scripts/run_stage $(BAC_ECO_VT_ODB) $(BAC_ECO_BUILD)/logs/7_3_vt.log \
+	  $(BAC_ECO_REPAIR_ODB) $(ECO_SCRIPTS) flow/bac_top/extract.tcl flow/bac_top_eco/vt.tcl -- \
+	  sh -c '$(call TOP_OPENROAD,$(BAC_ECO_REPAIR_ODB),$(BAC_ECO_REPAIR_ODB:.odb=.spef),extract) && \
+	    $(call ECO_OPENROAD,$(BAC_ECO_REPAIR_ODB),$(BAC_ECO_VT_ODB),vt,STAGE_SPEF=$(BAC_ECO_REPAIR_ODB:.odb=.spef))'
+	@grep -E "^eco vt:" $(BAC_ECO_BUILD)/logs/7_3_vt.log
+
+eco-final: eco-vt
+	@scripts/run_stage $(BAC_ECO_FINAL_ODB) $(BAC_ECO_BUILD)/logs/6_final.log \
+	  $(BAC_ECO_VT_ODB) $(TOP_ROUTED_SETUP) flow/bac_top/final.tcl -- \
+	  $(call TOP_OPENROAD,$(BAC_ECO_VT_ODB),$(BAC_ECO_FINAL_ODB),final)
+
+ECO_KLAYOUT_TECH := $(BAC_ECO_BUILD)/klayout/bac_top.lyt
+eco-gds: eco-final slice-gds
+	@scripts/run_stage $(BAC_ECO_GDS) $(BAC_ECO_BUILD)/logs/6_gds.log \
+	  $(BAC_ECO_FINAL_ODB) $(BAC_ECO_DEF) $(TOP_LEFS) $(TOP_CELL_GDS) $(BAC_SLICE_GDS) -- \
+	  sh -c 'mkdir -p $(dir $(ECO_KLAYOUT_TECH)) && \
+	    $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	      --output $(ECO_KLAYOUT_TECH) --lef-files $(TOP_LEFS) --reference-dir $(BAC_ECO_BUILD) && \
+	    GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=bac_top -rd in_def=$(BAC_ECO_DEF) \
+	      -rd in_files="$(TOP_CELL_GDS) $(BAC_SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BAC_ECO_GDS) \
+	      -rd tech_file=$(ECO_KLAYOUT_TECH) -r $(FLOW_HOME)/util/def2stream.py'
+
+# The overflow figure is the edit's global route, and the violation count
+# the repair's route, the last one.
+eco-final-report: eco-gds
+	@scripts/run_stage $(BAC_ECO_FINAL_REPORT) $(BAC_ECO_BUILD)/logs/6_report.log \
+	  $(BAC_ECO_FINAL_ODB) $(BAC_ECO_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) flow/bac_top/report_final.tcl \
+	  $(BAC_ECO_BUILD)/logs/7_1_edit.log $(BAC_ECO_BUILD)/logs/7_2_repair.log -- \
+	  env REPORT_SPEF=$(BAC_ECO_SPEF) REPORT_GRT_LOG=$(BAC_ECO_BUILD)/logs/7_1_edit.log \
+	    REPORT_ROUTE_LOG=$(BAC_ECO_BUILD)/logs/7_2_repair.log \
+	    $(call TOP_REAL_OPENROAD,$(BAC_ECO_FINAL_ODB),$(BAC_ECO_FINAL_REPORT),report_final)
+	@cat $(BAC_ECO_FINAL_REPORT)
+
+eco-image: eco-gds
+	klayout -zz -rd gds=$(BAC_ECO_GDS) -rd layers=$(TOP_PLATFORM)/KLayout/asap7.lyp \
+	  -rd png=$(BAC_TOP_IMAGE) -rd width=800 -r flow/bac_top/layout_image.py
+
+# FLAT TIMING
+ECO_FLAT = env FLAT_MODE=$(1) FLAT_SDC=constraints/bac_top_$(1).sdc FLAT_OUTPUT=$(BAC_ECO_FLAT_REPORT)_$(1).txt \
+  FLAT_TOP_NETLIST=$(BAC_ECO_NETLIST) FLAT_TOP_SPEF=$(BAC_ECO_SPEF) \
+  FLAT_SLICE_NETLIST=$(BAC_SLICE_NETLIST) FLAT_SLICE_SPEF=$(BAC_SLICE_SPEF) \
+  sta -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
+eco-flat-timing: eco-final $(TOP_SLICE_DEPS)
+	@failed=0; \
+	for mode in func shift; do \
+	  scripts/run_stage $(BAC_ECO_FLAT_REPORT)_$$mode.txt $(BAC_ECO_BUILD)/logs/8_flat_$$mode.log \
+	    $(BAC_ECO_NETLIST) $(BAC_ECO_SPEF) $(BAC_SLICE_NETLIST) $(BAC_SLICE_SPEF) scripts/flat_timing.tcl \
+	    flow/bac_top/settings.tcl constraints/bac_top_$$mode.sdc -- $(call ECO_FLAT,$$mode) || failed=1; \
+	  if [ -f $(BAC_ECO_FLAT_REPORT)_$$mode.txt ]; then cat $(BAC_ECO_FLAT_REPORT)_$$mode.txt; fi; \
+	done; \
+	exit $$failed
+
+# FROZEN DESIGN
+# The rebuilt frozen top and slice against release 1.1's manifest: SHA-256
+# of every netlist, LEF, Liberty view and SDC, and the GDS record by record
+# without the dates. The check first runs on a netlist put in the place of the
+# LEF, and must fail there.
+ECO_RELEASE_MANIFEST := runs/release_1_1_manifest.tsv
+ECO_RELEASE_GDS := runs/release_1_1_gds.tsv
+ECO_FROZEN_VIEWS = bac_top.v=$(BAC_TOP_NETLIST) bac_top.lef=$(BAC_TOP_LEF) bac_top_ss.lib=$(BAC_TOP_LIB_SS) \
+  bac_top_tt.lib=$(BAC_TOP_LIB_TT) bac_top_ff.lib=$(BAC_TOP_LIB_FF) \
+  $(foreach mode,$(BAC_TOP_MODES),bac_top_$(mode).sdc=$(BAC_TOP_VIEWS)/bac_top_$(mode).sdc) \
+  bac_top.gds=$(BAC_TOP_GDS) bac_slice.v=$(BAC_SLICE_NETLIST) bac_slice.gds=$(BAC_SLICE_GDS)
+eco-frozen: top-handoff
+	@mkdir -p $(BAC_ECO_BUILD)/reports
+	@if scripts/check_frozen --manifest $(ECO_RELEASE_MANIFEST) --gds $(ECO_RELEASE_GDS) \
+	    bac_top.lef=$(BAC_TOP_NETLIST) > $(BAC_ECO_BUILD)/reports/frozen_fault.txt; then \
+	  echo "eco-frozen: the check passed a netlist as the LEF"; exit 1; fi
+	@grep -q "^FAIL bac_top.lef: SHA-256" $(BAC_ECO_BUILD)/reports/frozen_fault.txt || \
+	  { echo "eco-frozen: the fault case did not fail on the LEF's hash"; cat $(BAC_ECO_BUILD)/reports/frozen_fault.txt; exit 1; }
+	@status=0; scripts/check_frozen --manifest $(ECO_RELEASE_MANIFEST) --gds $(ECO_RELEASE_GDS) $(ECO_FROZEN_VIEWS) \
+	  > $(BAC_ECO_BUILD)/reports/frozen.txt || status=$$?; cat $(BAC_ECO_BUILD)/reports/frozen.txt; exit $$status
+
+# TIMING VIEWS AND HAND-OFF
+# The ECO'd top's views, written as the frozen top's are.
+BAC_ECO_VIEWS := $(BAC_ECO_BUILD)/views
+BAC_ECO_LEF := $(BAC_ECO_VIEWS)/bac_top.lef
+BAC_ECO_LIB_SS := $(BAC_ECO_VIEWS)/bac_top_ss.lib
+BAC_ECO_LIB_TT := $(BAC_ECO_VIEWS)/bac_top_tt.lib
+BAC_ECO_LIB_FF := $(BAC_ECO_VIEWS)/bac_top_ff.lib
+BAC_ECO_SPEF_SS := $(BAC_ECO_VIEWS)/bac_top_ss.spef
+BAC_ECO_SPEF_TT := $(BAC_ECO_VIEWS)/bac_top_tt.spef
+BAC_ECO_SPEF_FF := $(BAC_ECO_VIEWS)/bac_top_ff.spef
+BAC_ECO_SDCS := $(foreach mode,$(BAC_TOP_MODES),$(BAC_ECO_VIEWS)/bac_top_$(mode).sdc)
+ECO_VIEW_SCRIPT := flow/bac_top/views.tcl
+ECO_VIEW_ENV = STAGE_INPUT=$(BAC_ECO_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SPEF=$(BAC_ECO_SPEF) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
+  SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
+ECO_TIMING_VIEW = env $(call ECO_VIEW_ENV,$(1)) VIEW_CORNER=$(2) $(3) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(ECO_VIEW_SCRIPT)
+ECO_VIEW_INPUTS := $(BAC_ECO_FINAL_ODB) $(BAC_ECO_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) \
+  $(TOP_SLICE_LIB_FF) $(ECO_VIEW_SCRIPT)
+eco-views: eco-final $(TOP_SLICE_DEPS)
+	@scripts/run_stage $(BAC_ECO_LIB_SS) $(BAC_ECO_BUILD)/logs/8_view_ss.log $(ECO_VIEW_INPUTS) -- \
+	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_SS),SS,VIEW_LEF=$(BAC_ECO_LEF))
+	@scripts/run_stage $(BAC_ECO_LIB_TT) $(BAC_ECO_BUILD)/logs/8_view_tt.log $(ECO_VIEW_INPUTS) -- \
+	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_TT),TT)
+	@scripts/run_stage $(BAC_ECO_LIB_FF) $(BAC_ECO_BUILD)/logs/8_view_ff.log $(ECO_VIEW_INPUTS) -- \
+	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_FF),FF)
+
+ECO_CORNER_SPEF = scripts/run_stage $(BAC_ECO_SPEF_$(1)) $(BAC_ECO_BUILD)/logs/8_spef_$(2).log \
+  $(BAC_ECO_FINAL_ODB) $(TOP_RCX_RULES_$(1)) scripts/extract_corner.tcl -- \
+  env STAGE_INPUT=$(BAC_ECO_FINAL_ODB) STAGE_OUTPUT=$(BAC_ECO_SPEF_$(1)) EXTRACT_CORNER=$(1) \
+    EXTRACT_RULES=$(TOP_RCX_RULES_$(1)) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/extract_corner.tcl
+eco-spef: eco-final
+	@$(call ECO_CORNER_SPEF,SS,ss)
+	@$(call ECO_CORNER_SPEF,TT,tt)
+	@$(call ECO_CORNER_SPEF,FF,ff)
+
+ECO_HANDOFF_SDC = env $(call ECO_VIEW_ENV,$(1)) VIEW_SDC=constraints/bac_top_$(2).sdc \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/handoff_sdc.tcl
+eco-handoff: eco-views eco-spef eco-gds
+	@if [ -z "$(BAC_TOP_MODES)" ]; then echo "eco-handoff: no modes for bac_top"; exit 1; fi
+	@$(foreach mode,$(BAC_TOP_MODES),scripts/run_stage $(BAC_ECO_VIEWS)/bac_top_$(mode).sdc $(BAC_ECO_BUILD)/logs/8_sdc_$(mode).log \
+	  $(BAC_ECO_FINAL_ODB) $(BAC_ECO_SPEF) $(TOP_SETUP) $(filter-out $(TOP_SETUP),constraints/bac_top_$(mode).sdc) \
+	  flow/bac_top/handoff_sdc.tcl -- $(call ECO_HANDOFF_SDC,$(BAC_ECO_VIEWS)/bac_top_$(mode).sdc,$(mode)) && ) true
+	@ls -l $(BAC_ECO_GDS) $(BAC_ECO_LEF) $(BAC_ECO_LIB_SS) $(BAC_ECO_LIB_TT) $(BAC_ECO_LIB_FF) \
+	  $(BAC_ECO_NETLIST) $(BAC_ECO_SPEF_SS) $(BAC_ECO_SPEF_TT) $(BAC_ECO_SPEF_FF) $(BAC_ECO_SDCS)
+
+# The hand-off takes the ECO'd top in place of the frozen one, under the same
+# names. The frozen top's views are still built, for the check against its
+# release.
+HANDOFF_TARGETS := $(filter-out top-handoff,$(HANDOFF_TARGETS)) eco-handoff
+HANDOFF_VIEWS := $(filter-out bac_top%,$(HANDOFF_VIEWS)) bac_top.gds=$(BAC_ECO_GDS) bac_top.v=$(BAC_ECO_NETLIST) \
+  $(foreach view,$(BAC_ECO_LEF) $(BAC_ECO_LIB_SS) $(BAC_ECO_LIB_TT) $(BAC_ECO_LIB_FF) \
+    $(BAC_ECO_SPEF_SS) $(BAC_ECO_SPEF_TT) $(BAC_ECO_SPEF_FF) $(BAC_ECO_SDCS),$(notdir $(view))=$(view))
+
+# SIGN-OFF
+eco-signoff: eco-final-report eco-frozen $(TOP_SIGNOFF_DEPS)
+	$(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/bac_top_eco.toml --out $(BAC_ECO_SIGNOFF)
+SIGNOFF_TARGETS += eco-signoff eco-flat-timing eco-handoff
+
+eco-clean:
+	rm -rf $(BAC_ECO_BUILD)

@@ -21,13 +21,13 @@ CHECK_TOP_ASPECT := 1.45 1.55
 CHECK_SLICE_UTILIZATION := 52 2
 
 # INPUTS
-# The final databases, netlists and parasitics of both levels. With
-# CHECK_VIEWS=odb, the top's netlist and parasitics are written from
-# CHECK_TOP_DB instead, for example from its database after clock tree
-# synthesis, and the parasitics are estimated from the placement. The slice
-# keeps its final views unless CHECK_SLICE_VIEWS=odb.
+# The final databases, netlists and parasitics of the slice and of the
+# ECO'd top. With CHECK_VIEWS=odb, the top's netlist and parasitics are
+# written from CHECK_TOP_DB instead, for example from its database after
+# clock tree synthesis, and the parasitics are estimated from the placement.
+# The slice keeps its final views unless CHECK_SLICE_VIEWS=odb.
 CHECK_SLICE_DB ?= $(BAC_SLICE_FINAL_ODB)
-CHECK_TOP_DB ?= $(or $(BAC_TOP_FINAL_ODB),build/bac_top/6_final.odb)
+CHECK_TOP_DB ?= $(or $(BAC_ECO_FINAL_ODB),build/bac_top_eco/6_final.odb)
 CHECK_WRITE_VIEWS = env CHECK_DB=$< CHECK_NETLIST_OUT=$@ CHECK_SPEF_OUT=$(basename $@).spef \
   $(CHECK_OPENROAD) scripts/checks/write_views.tcl
 CHECK_VIEW_FILES :=
@@ -38,8 +38,8 @@ CHECK_VIEW_FILES += $(CHECK_TOP_NETLIST)
 $(CHECK_TOP_NETLIST): $(CHECK_TOP_DB) scripts/checks/write_views.tcl
 	@rm -f $@; ( $(call run_check,$(basename $@).log,$(CHECK_WRITE_VIEWS)) ) || { rm -f $@; exit 1; }
 else
-CHECK_TOP_NETLIST ?= $(or $(BAC_TOP_NETLIST),build/bac_top/6_final.v)
-CHECK_TOP_SPEF ?= $(or $(BAC_TOP_SPEF),build/bac_top/6_final.spef)
+CHECK_TOP_NETLIST ?= $(or $(BAC_ECO_NETLIST),build/bac_top_eco/6_final.v)
+CHECK_TOP_SPEF ?= $(or $(BAC_ECO_SPEF),build/bac_top_eco/6_final.spef)
 endif
 ifeq ($(CHECK_SLICE_VIEWS),odb)
 CHECK_SLICE_NETLIST := $(CHECKS_BUILD)/views/$(basename $(notdir $(CHECK_SLICE_DB)))/bac_slice.v
@@ -84,7 +84,7 @@ CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power che
 # and under make -j they run side by side with each other and with the whole
 # sign-off runs; each check has its own folder. With CHECK_VIEWS=odb they read
 # an interim database instead and wait for nothing but its views.
-CHECK_BUILD_DEPS := $(if $(filter odb,$(CHECK_VIEWS)),check-views,slice-final-report top-final-report)
+CHECK_BUILD_DEPS := $(if $(filter odb,$(CHECK_VIEWS)),check-views,slice-final-report eco-final-report)
 SIGNOFF_TARGETS += checks
 checks: $(CHECK_BUILD_DEPS)
 	@rm -rf $(CHECKS_BUILD)/status; mkdir -p $(CHECKS_BUILD)/status

@@ -12,6 +12,6 @@ DOC_TABLES := doc/generated
 .PHONY: doc-tables
 doc-tables:
 	$(PYTHON) scripts/doc_tables --run "$(DOC_RUN)" --commit "$(DOC_COMMIT)" \
-	  --flat-timing $(BAC_TOP_FLAT_REPORT) --checks $(CHECKS_BUILD) \
-	  --top-signoff $(BAC_TOP_SIGNOFF)/report.json --slice-signoff $(BAC_SLICE_SIGNOFF)/report.json \
-	  --top-netlist $(BAC_TOP_NETLIST) --slice-netlist $(BAC_SLICE_NETLIST) --output $(DOC_TABLES)
+	  --flat-timing $(BAC_ECO_FLAT_REPORT) --checks $(CHECKS_BUILD) \
+	  --top-signoff $(BAC_ECO_SIGNOFF)/report.json --slice-signoff $(BAC_SLICE_SIGNOFF)/report.json \
+	  --top-netlist $(BAC_ECO_NETLIST) --slice-netlist $(BAC_SLICE_NETLIST) --output $(DOC_TABLES)

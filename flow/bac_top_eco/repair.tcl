@@ -1,0 +1,72 @@
+source flow/bac_top/open.tcl
+source flow/bac_top/checks.tcl
+source flow/bac_top_eco/common.tcl
+read_db $::env(STAGE_INPUT)
+read_libraries
+set ::clock_tree_built 1
+read_constraints flow/bac_top/constraints.sdc
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Repair estimates the nets that it changes from placement, and reads the
+# rest from the extraction of the edited layout.
+read_spef -corner ss $::env(STAGE_SPEF)
+read_spef -corner ff $::env(STAGE_SPEF)
+proc slack_figures {} {
+  return [format "setup %.1f ps (TNS %.1f ps), hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+puts "eco repair: before, [slack_figures]"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# START CELLS
+# Repair may add buffers and size the change's own cells. Every other cell
+# keeps its master and place, so that no start cell moves.
+set places_before [cell_places]
+set pins_before [net_pins]
+remove_fillers
+set own {}
+foreach inst [$block getInsts] {
+  if {[string match eco_* [$inst getName]]} {
+    lappend own $inst
+  }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells eco_*]
+
+# REPAIR
+# Small margins, since these parasitics are the ones that sign-off extracts.
+repair_design -slew_margin 5 -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+unset_dont_touch [get_cells *]
+
+set free [concat $own]
+foreach inst [$block getInsts] {
+  if {![dict exists $places_before [$inst getName]] && ![is_filler $inst]} {
+    lappend free $inst
+  }
+}
+set locked [lock_start_cells $free]
+detailed_placement
+unlock_start_cells $locked
+check_placement -verbose
+set moved_cells [moved_start_cells $places_before $free]
+if {[llength $moved_cells]} {
+  error "eco repair: start cells moved: [join [lrange $moved_cells 0 9]]"
+}
+puts "eco repair: after, [slack_figures]"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
+
+# ROUTING
+route_changes $places_before $pins_before
+report_design_area
+write_db $::env(STAGE_OUTPUT)
