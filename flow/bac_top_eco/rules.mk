@@ -35,3 +35,20 @@ eco-synth: eco-sources
 	  $(BAC_ECO_SOURCES) flow/bac_top/config.mk flow/bac_top/synth_canonicalize.tcl constraints/bac_top_func.sdc -- \
 	  sh -c '$(ECO_ORFS) clean_synth && $(ECO_ORFS) $(CURDIR)/$(BAC_ECO_SYNTH_V)'
 	@grep -E "Number of cells|Chip area" $(BAC_ECO_BUILD)/reports/synth/synth_stat.txt | tail -n 2
+
+# CLOCK TREE PATH CASE
+# A small block with a buffered clock, and a top with a flop and two
+# instances of the block, written at TT by write_timing_model and corrected.
+# The case fails if the corrected top view does not give the earliest and
+# latest sink with the block's own tree added.
+ECO_VIEW_CASE := $(BAC_ECO_BUILD)/view_case
+ECO_VIEW_CASE_STEP = env CASE_LEVEL=$(1) CASE_BUILD=$(ECO_VIEW_CASE) \
+  sta -no_init -exit -threads 1 tests/cases/view_clock_tree_path/views.tcl > $(ECO_VIEW_CASE)/$(1).log 2>&1 \
+  || { tail -n 20 $(ECO_VIEW_CASE)/$(1).log; echo "eco-view-case: $(1) failed"; exit 1; }
+.PHONY: eco-view-case
+eco-view-case:
+	@rm -rf $(ECO_VIEW_CASE); mkdir -p $(ECO_VIEW_CASE)
+	@$(call ECO_VIEW_CASE_STEP,clock_block)
+	@$(call ECO_VIEW_CASE_STEP,clock_top)
+	@$(call ECO_VIEW_CASE_STEP,read_back)
+	@grep -h -E "^(clock_tree_paths|case):" $(ECO_VIEW_CASE)/clock_top.log $(ECO_VIEW_CASE)/read_back.log

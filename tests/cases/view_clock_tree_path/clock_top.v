@@ -1,0 +1,22 @@
+module clock_top (clk, d, q, q_early, q_late);
+  input clk;
+  input d;
+  output q;
+  output q_early;
+  output q_late;
+
+  wire clock_root;
+  wire clock_1;
+  wire clock_2;
+  wire clock_3;
+  wire clock_4;
+
+  BUFx2_ASAP7_75t_R root_buffer (.A(clk), .Y(clock_root));
+  BUFx2_ASAP7_75t_R clock_buffer_1 (.A(clock_root), .Y(clock_1));
+  BUFx2_ASAP7_75t_R clock_buffer_2 (.A(clock_1), .Y(clock_2));
+  BUFx2_ASAP7_75t_R clock_buffer_3 (.A(clock_2), .Y(clock_3));
+  BUFx2_ASAP7_75t_R clock_buffer_4 (.A(clock_3), .Y(clock_4));
+  DFFHQNx1_ASAP7_75t_R flop (.CLK(clock_4), .D(d), .QN(q));
+  clock_block u_early (.clk(clock_root), .d(d), .q(q_early));
+  clock_block u_late (.clk(clock_3), .d(d), .q(q_late));
+endmodule
