@@ -36,6 +36,34 @@ eco-synth: eco-sources
 	  sh -c '$(ECO_ORFS) clean_synth && $(ECO_ORFS) $(CURDIR)/$(BAC_ECO_SYNTH_V)'
 	@grep -E "Number of cells|Chip area" $(BAC_ECO_BUILD)/reports/synth/synth_stat.txt | tail -n 2
 
+# TIMING VIEWS
+# Written as the frozen top's are, one corner a session with the slices'
+# view of the same corner, by the ECO's own view script, which sets the clock
+# tree path arcs of clk from the session's clock latency after
+# write_timing_model. ECO_VIEW_DB and ECO_VIEW_SPEF can name another routed
+# top, for example a release's.
+BAC_ECO_FINAL_ODB := $(BAC_ECO_BUILD)/6_final.odb
+BAC_ECO_SPEF := $(BAC_ECO_BUILD)/6_final.spef
+BAC_ECO_VIEWS := $(BAC_ECO_BUILD)/views
+ECO_VIEW_DB ?= $(BAC_ECO_FINAL_ODB)
+ECO_VIEW_SPEF ?= $(BAC_ECO_SPEF)
+ECO_VIEW_INPUTS = $(ECO_VIEW_DB) $(ECO_VIEW_SPEF) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) \
+  $(TOP_SLICE_LIB_FF) flow/bac_top/open.tcl flow/bac_top/settings.tcl flow/bac_top_eco/views.tcl \
+  scripts/clock_tree_paths.tcl
+ECO_TIMING_VIEW = scripts/run_stage $(BAC_ECO_VIEWS)/bac_top_$(2).lib $(BAC_ECO_BUILD)/logs/7_view_$(2).log \
+  $(ECO_VIEW_INPUTS) -- \
+  env STAGE_INPUT=$(ECO_VIEW_DB) STAGE_OUTPUT=$(BAC_ECO_VIEWS)/bac_top_$(2).lib VIEW_SPEF=$(ECO_VIEW_SPEF) \
+    SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
+    SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) VIEW_CORNER=$(1) $(3) \
+    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top_eco/views.tcl
+.PHONY: eco-views eco-view-case
+eco-views:
+	@$(call ECO_TIMING_VIEW,SS,ss,VIEW_LEF=$(BAC_ECO_VIEWS)/bac_top.lef)
+	@$(call ECO_TIMING_VIEW,TT,tt)
+	@$(call ECO_TIMING_VIEW,FF,ff)
+	@grep -h "^clock_tree_paths:" $(BAC_ECO_BUILD)/logs/7_view_ss.log $(BAC_ECO_BUILD)/logs/7_view_tt.log \
+	  $(BAC_ECO_BUILD)/logs/7_view_ff.log
+
 # CLOCK TREE PATH CASE
 # A small block with a buffered clock, and a top with a flop and two
 # instances of the block, written at TT by write_timing_model and corrected.
@@ -45,7 +73,6 @@ ECO_VIEW_CASE := $(BAC_ECO_BUILD)/view_case
 ECO_VIEW_CASE_STEP = env CASE_LEVEL=$(1) CASE_BUILD=$(ECO_VIEW_CASE) \
   sta -no_init -exit -threads 1 tests/cases/view_clock_tree_path/views.tcl > $(ECO_VIEW_CASE)/$(1).log 2>&1 \
   || { tail -n 20 $(ECO_VIEW_CASE)/$(1).log; echo "eco-view-case: $(1) failed"; exit 1; }
-.PHONY: eco-view-case
 eco-view-case:
 	@rm -rf $(ECO_VIEW_CASE); mkdir -p $(ECO_VIEW_CASE)
 	@$(call ECO_VIEW_CASE_STEP,clock_block)
