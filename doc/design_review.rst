@@ -427,12 +427,19 @@ figures, and the records of those runs are in ``runs/``.
    * - DR-41
      - The TT Liberty view of ``bac_top`` gives ``clk`` a rising maximum
        clock tree path of 175.0 ps, where the latest rising clock pin
-       arrives at 388.4 ps. The falling figure (403.6 ps) and the SS and FF
-       views are in line with the tree; release 1.0's TT view gave 384.4 ps.
+       arrives at 388.4 ps; release 1.0's TT view gave 384.4 ps. The
+       minimum figures of all three views are short as well (rising 205.4,
+       150.2 and 118.2 ps at SS, TT and FF): each is the arrival at
+       ``u_slice2/clk`` without the slice's own tree.
      - minor
-     - Not fixed; the cause in the view writer is not found. Writing the
-       view again from the same inputs gives the same file, and in that
-       session ``report_clock_latency`` gives rising latencies of 162.4 to
-       358.5 ps over the top's sinks, so the view's figure is not the tree's.
-       The hand-off notes give the tree's figures at TT from the flat checks.
-     - Read in the hand-off views of run top_14. Open.
+     - ``write_timing_model`` picks the earliest and latest sink with the
+       clock tree path of a macro's clock pin added, but writes the sink's
+       network latency alone. At TT the latest sink is ``u_slice1/clk``
+       (175.0 ps, plus 201.4 ps in the slice), 1.6 ps after the latest top
+       flop. The ECO's view script sets every clock tree path figure of
+       ``clk`` from ``report_clock_latency -include_internal_latency`` in
+       the same session, notes each change in the view, and stops if it
+       cannot read them. The release 1.1 hand-off views are not changed.
+     - ``make eco-view-case``; ``make eco-views`` on top_14's final
+       database, which gives the tree's figures at all three corners with
+       the data arcs unchanged (record ``top_14_views``).

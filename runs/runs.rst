@@ -298,6 +298,15 @@ with parasitics extracted from the layout, hold then after repair.
      - global route 0
      - 0
      - 33411 (85.2%)
+   * - :doc:`top_14_views`
+     - ``bac_top``
+     - Liberty views of top_14's final database written again by the ECO's view script, clock tree paths of ``clk`` set from the tree, no new layout
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout
