@@ -56,7 +56,7 @@ ECO_OPENROAD = env STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) STAGE_REPORTS=$(BAC_ECO_BU
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top_eco/$(3).tcl
 
 .PHONY: eco-edit eco-repair eco-vt eco-final eco-gds eco-final-report eco-image eco-flat-timing \
-  eco-views eco-spef eco-handoff eco-frozen eco-signoff eco-clean
+  eco-views eco-view-case eco-spef eco-handoff eco-frozen eco-signoff eco-clean
 
 # The change's cells are added to the frozen final database, placed in free
 # sites with every start cell locked, and their nets routed.
@@ -153,7 +153,11 @@ eco-frozen: top-handoff
 	  > $(BAC_ECO_BUILD)/reports/frozen.txt || status=$$?; cat $(BAC_ECO_BUILD)/reports/frozen.txt; exit $$status
 
 # TIMING VIEWS AND HAND-OFF
-# The ECO'd top's views, written as the frozen top's are.
+# Written as the frozen top's are, one corner a session with the slices'
+# view of the same corner, by the ECO's own view script, which sets the clock
+# tree path arcs of clk from the session's clock latency after
+# write_timing_model. ECO_VIEW_DB and ECO_VIEW_SPEF can name another routed
+# top, for example a release's.
 BAC_ECO_VIEWS := $(BAC_ECO_BUILD)/views
 BAC_ECO_LEF := $(BAC_ECO_VIEWS)/bac_top.lef
 BAC_ECO_LIB_SS := $(BAC_ECO_VIEWS)/bac_top_ss.lib
@@ -163,21 +167,39 @@ BAC_ECO_SPEF_SS := $(BAC_ECO_VIEWS)/bac_top_ss.spef
 BAC_ECO_SPEF_TT := $(BAC_ECO_VIEWS)/bac_top_tt.spef
 BAC_ECO_SPEF_FF := $(BAC_ECO_VIEWS)/bac_top_ff.spef
 BAC_ECO_SDCS := $(foreach mode,$(BAC_TOP_MODES),$(BAC_ECO_VIEWS)/bac_top_$(mode).sdc)
-ECO_VIEW_SCRIPT := flow/bac_top/views.tcl
-ECO_VIEW_ENV = STAGE_INPUT=$(BAC_ECO_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SPEF=$(BAC_ECO_SPEF) \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
-  SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
-ECO_TIMING_VIEW = env $(call ECO_VIEW_ENV,$(1)) VIEW_CORNER=$(2) $(3) \
-  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(ECO_VIEW_SCRIPT)
-ECO_VIEW_INPUTS := $(BAC_ECO_FINAL_ODB) $(BAC_ECO_SPEF) $(TOP_SETUP) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) \
-  $(TOP_SLICE_LIB_FF) $(ECO_VIEW_SCRIPT)
-eco-views: eco-final $(TOP_SLICE_DEPS)
-	@scripts/run_stage $(BAC_ECO_LIB_SS) $(BAC_ECO_BUILD)/logs/8_view_ss.log $(ECO_VIEW_INPUTS) -- \
-	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_SS),SS,VIEW_LEF=$(BAC_ECO_LEF))
-	@scripts/run_stage $(BAC_ECO_LIB_TT) $(BAC_ECO_BUILD)/logs/8_view_tt.log $(ECO_VIEW_INPUTS) -- \
-	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_TT),TT)
-	@scripts/run_stage $(BAC_ECO_LIB_FF) $(BAC_ECO_BUILD)/logs/8_view_ff.log $(ECO_VIEW_INPUTS) -- \
-	  $(call ECO_TIMING_VIEW,$(BAC_ECO_LIB_FF),FF)
+ECO_VIEW_DB ?= $(BAC_ECO_FINAL_ODB)
+ECO_VIEW_SPEF ?= $(BAC_ECO_SPEF)
+ECO_VIEW_INPUTS = $(ECO_VIEW_DB) $(ECO_VIEW_SPEF) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) \
+  $(TOP_SLICE_LIB_FF) flow/bac_top/open.tcl flow/bac_top/settings.tcl flow/bac_top_eco/views.tcl \
+  scripts/clock_tree_paths.tcl
+ECO_TIMING_VIEW = scripts/run_stage $(BAC_ECO_VIEWS)/bac_top_$(2).lib $(BAC_ECO_BUILD)/logs/8_view_$(2).log \
+  $(ECO_VIEW_INPUTS) -- \
+  env STAGE_INPUT=$(ECO_VIEW_DB) STAGE_OUTPUT=$(BAC_ECO_VIEWS)/bac_top_$(2).lib VIEW_SPEF=$(ECO_VIEW_SPEF) \
+    SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
+    SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) VIEW_CORNER=$(1) $(3) \
+    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top_eco/views.tcl
+eco-views: $(if $(filter $(BAC_ECO_FINAL_ODB),$(ECO_VIEW_DB)),eco-final) $(TOP_SLICE_DEPS)
+	@$(call ECO_TIMING_VIEW,SS,ss,VIEW_LEF=$(BAC_ECO_LEF))
+	@$(call ECO_TIMING_VIEW,TT,tt)
+	@$(call ECO_TIMING_VIEW,FF,ff)
+	@grep -h "^clock_tree_paths:" $(BAC_ECO_BUILD)/logs/8_view_ss.log $(BAC_ECO_BUILD)/logs/8_view_tt.log \
+	  $(BAC_ECO_BUILD)/logs/8_view_ff.log
+
+# CLOCK TREE PATH CASE
+# A small block with a buffered clock, and a top with a flop and two
+# instances of the block, written at TT by write_timing_model and corrected.
+# The case fails if the corrected top view does not give the earliest and
+# latest sink with the block's own tree added.
+ECO_VIEW_CASE := $(BAC_ECO_BUILD)/view_case
+ECO_VIEW_CASE_STEP = env CASE_LEVEL=$(1) CASE_BUILD=$(ECO_VIEW_CASE) \
+  sta -no_init -exit -threads 1 tests/cases/view_clock_tree_path/views.tcl > $(ECO_VIEW_CASE)/$(1).log 2>&1 \
+  || { tail -n 20 $(ECO_VIEW_CASE)/$(1).log; echo "eco-view-case: $(1) failed"; exit 1; }
+eco-view-case:
+	@rm -rf $(ECO_VIEW_CASE); mkdir -p $(ECO_VIEW_CASE)
+	@$(call ECO_VIEW_CASE_STEP,clock_block)
+	@$(call ECO_VIEW_CASE_STEP,clock_top)
+	@$(call ECO_VIEW_CASE_STEP,read_back)
+	@grep -h -E "^(clock_tree_paths|case):" $(ECO_VIEW_CASE)/clock_top.log $(ECO_VIEW_CASE)/read_back.log
 
 ECO_CORNER_SPEF = scripts/run_stage $(BAC_ECO_SPEF_$(1)) $(BAC_ECO_BUILD)/logs/8_spef_$(2).log \
   $(BAC_ECO_FINAL_ODB) $(TOP_RCX_RULES_$(1)) scripts/extract_corner.tcl -- \
@@ -188,6 +210,9 @@ eco-spef: eco-final
 	@$(call ECO_CORNER_SPEF,TT,tt)
 	@$(call ECO_CORNER_SPEF,FF,ff)
 
+ECO_VIEW_ENV = STAGE_INPUT=$(BAC_ECO_FINAL_ODB) STAGE_OUTPUT=$(1) VIEW_SPEF=$(BAC_ECO_SPEF) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
+  SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
 ECO_HANDOFF_SDC = env $(call ECO_VIEW_ENV,$(1)) VIEW_SDC=constraints/bac_top_$(2).sdc \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/handoff_sdc.tcl
 eco-handoff: eco-views eco-spef eco-gds
