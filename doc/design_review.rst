@@ -6,7 +6,8 @@ and recomputing its budgets. Each row below is a case that failed against the
 plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
-found in the runs of the top, and DR-35 to DR-41 after release 1.0.
+found in the runs of the top, DR-35 to DR-41 after release 1.0, and DR-42
+and DR-43 after release 1.1.
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
 in the release run of both levels. Each row names the test that now catches
@@ -336,7 +337,8 @@ figures, and the records of those runs are in ``runs/``.
      - None possible at the ports. ``ECC_INJECT`` flips data bit 0
        (syndrome 0x07) or data bits 0 and 1 (0x0C), and no other error can
        arise in the banks, so no run can flip the other columns.
-     - Not reachable.
+     - Not reachable at the ports. The unmutated checker's correction of
+       every column is proved by ``make formal`` (DR-43).
    * - DR-34
      - Top mutant: bit 3 of the row address of one configuration bank is
        inverted for register accesses and lookups, but not for
@@ -443,3 +445,40 @@ figures, and the records of those runs are in ``runs/``.
      - ``make eco-view-case``; ``make eco-views`` on top_14's final
        database, which gives the tree's figures at all three corners with
        the data arcs unchanged (record ``top_14_views``).
+   * - DR-42
+     - The worst flop clock pin slew at TT rose from 23.5 ps (top_11) to
+       46.5 ps (top_14), at ``u_return.enq_queue_q[14]`` (rising, 54.9 ps
+       at SS). The tree stage clustered this flop with four flops 80 um to
+       the west, so its leaf buffer ``clkbuf_leaf_35_return_clk`` (BUFx8,
+       LVT) sits at their centre and drives 88 um of leaf wire, 85 um of it
+       on M2 (15.4 of 17.3 fF). The buffer's output slew is 25.4 ps and the
+       wire adds 21 ps. The pin had 42.1 ps on the tree stage's own
+       estimate already, and no ECO round, hold buffer or balancing buffer
+       is on its path. Leaf 42 reaches 55 um to ``enq_depth_q[48]``
+       (42.7 ps).
+     - minor
+     - Not fixed, since the pin is within the 60 ps limit and the fix
+       changes the frozen clock tree. A BUFx24 leaf gives 40.1 ps at best,
+       because the wire dominates. Moving the flop's clock pin to
+       ``clkbuf_leaf_34_return_clk``, 4 um away, gives about 17 ps
+       (estimated with a lumped wire) and changes two leaf nets but no
+       placement. The lasting fix is a check of each sink's distance to its
+       leaf in the tree stage, which needs a new run from that stage.
+     - Read on top_14's final database with its SPEF (46.488 ps rising,
+       45.116 ps falling, as sign-off's ``slew/func/TT``) and on its tree
+       stage database. Open.
+   * - DR-43
+     - The testbench can corrupt only data bits 0 and 1 of a record, so the
+       checker's correction of the other 55 data bits and the 7 check bits
+       was tested nowhere.
+     - minor
+     - A formal proof on the frozen encoder and checker: for any data, an
+       error-free word passes unchanged with both flags clear, a single
+       flipped bit at any of the 64 word positions is corrected with only
+       the corrected flag set, and any two flipped bits are flagged
+       uncorrectable with the corrected flag clear. Data after a double
+       error and errors of three or more bits are not covered.
+     - ``make formal`` in CI (``formal/bac_slice_ecc.sby``, ABC's pdr on the
+       collapsed miter, under a second). Its bad case, column 44 made equal
+       to column 41 in a copy of the ECC package, fails
+       ``single_corrects`` and ``double_flagged``.
