@@ -7,7 +7,8 @@ plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
 found in the runs of the top, DR-35 to DR-41 after release 1.0, and DR-42
-and DR-43 after release 1.1.
+and DR-43 after release 1.1. EC-1 to EC-5 were found in the review of the
+error counter ECO of release 1.2 (plan, section Error counter ECO).
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
 in the release run of both levels. Each row names the test that now catches
@@ -482,3 +483,64 @@ figures, and the records of those runs are in ``runs/``.
        collapsed miter, under a second). Its bad case, column 44 made equal
        to column 41 in a copy of the ECC package, fails
        ``single_corrects`` and ``double_flagged``.
+   * - EC-1
+     - A write of 0 to ``DEQ_ERRORS`` a few cycles around a short dequeue:
+       the read window of the register port lets the read-back be 0 or 1
+       whether the write wins over the events of its cycle or the events are
+       added to it, so a bench at the ports cannot tell the two.
+     - minor
+     - The interface specification gives the same-cycle rule as an internal
+       one (the write wins) and at the ports a window: events of operations
+       accepted 32 or more cycles before the access are overwritten, those
+       accepted more than 8 cycles after ``reg_ack`` are kept, and those in
+       between may be either.
+     - The bench holds every read-back to the window. ``make formal`` in CI
+       proves the same-cycle rule, saturation and reset on the patched
+       counter module by k-induction, and its bad case (a write that adds
+       the events of its cycle) fails ``write_wins``.
+   * - EC-2
+     - On an idle, parked unit the register clock starts at edge s + 2 after
+       ``reg_req`` and writes the registers at s + 3, but the pool clock,
+       which the counters run on, lets its first edge through at s + 4, so a
+       counter write at s + 3 is lost. A bench that writes during traffic
+       passes.
+     - serious
+     - The counters stay on the pool clock and take the write at the edge
+       that ends the ``reg_ack`` cycle, s + 4, decoded from ``reg_ack``,
+       ``write_q`` and ``address_q``, which hold until the port is idle.
+       Moving them to another clock would change the clock of 96 flops and
+       the frozen tree.
+     - The bench's write-then-read test on an idle, parked unit.
+   * - EC-3
+     - Routing only the changed nets stopped on DRT-1231 in run top_09, and
+       since then the ECO clears neighbours as well (2,356 and 772 nets for
+       200 and 55 changed nets in top_14). A goal on rerouted nets from the
+       change's size alone undercounts about tenfold, and a resize to
+       another footprint unlocks and moves a start cell.
+     - minor
+     - The goals count the neighbours at the rate of top_14's rounds (plan,
+       section Error counter ECO). Repair after the edit adds buffers, sizes
+       only the change's own cells and swaps start cells only to their Vt
+       twins, with every start cell locked, and the edit and repair stages
+       fail if a start cell moved.
+     - Sign-off's ``frozen`` check and goals of ``bac_top_eco``.
+   * - EC-4
+     - Release 1.0's rebuild gave GDS files that differ only in the dates of
+       their headers, so the rebuilt frozen top cannot be matched to its
+       release by the GDS file's hash.
+     - minor
+     - ``make eco-frozen`` holds the rebuilt frozen netlists, LEF, Liberty
+       views and SDCs to release 1.1's manifest by SHA-256, and both GDS
+       files to release 1.1's record by record with the dates of BGNLIB and
+       BGNSTR set to zero. It first runs on a netlist put in the place of the
+       LEF, and must fail there.
+     - ``make eco-frozen`` in ``make signoff``.
+   * - EC-5
+     - The hand-off rule adds the frozen top's ``bac_top.*`` views. The
+       ECO's views under the same names would stop the manifest writer, and
+       under other names two tops would be handed over.
+     - minor
+     - The ECO's rules hand over the ECO'd top under the names
+       ``bac_top.*`` in place of the frozen one. The frozen top's views are
+       still built, for the check against release 1.1.
+     - ``make handoff`` and its manifest.

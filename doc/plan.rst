@@ -968,21 +968,28 @@ the adders as they are:
 
 * Each counter bit's ``D`` net is cut and passed through one OA22,
   ``(write_n | data) & (next | take)``, where ``take`` is a write or a carry
-  out. With at most four events a cycle, a carry out of bit 31 shows as bit 31
-  set before the sum and clear after it, so no adder changes.
+  out of bit 31. The OA22 is SLVT, because the upper bits' sums arrive at the
+  end of the counter's SLVT carry chain with 34 ps to spare in run top_14.
+* The carry out is found from the flops in parallel with the adder: bits 31
+  to 3 all set (five OR5 and an OR4 on the inverted outputs) and a carry out
+  of bits 2 to 0 plus the events (an OR2 and two majority gates). A first
+  trial took the carry from the sum's bit 31 instead and missed setup by
+  355 ps (record ``eco_01_carry_from_sum``).
 * The write data come inverted from the ``wdata_q`` flops (``QN``), so 32
   inverters serve all three counters.
-* The write decode takes seven cells shared by the counters, and each counter
-  has three more (its write NAND, the carry OR3 and the ``take`` NAND).
+* The write decode takes seven cells shared by the counters. Each counter
+  has its write NAND, the carry logic and the ``take`` NAND, and one BUFx8
+  each for its write and ``take`` nets, which reach all 32 bits.
 
-That makes 96 + 32 + 7 + 9 = 144 cells, and none is removed. The nets whose
-pins change are the 96 cut ``D`` nets and the 96 new ones, 32 inverted and 32
-true write data nets, the 13 flop outputs of the decode (ten address bits,
-``reg_ack``, ``write_q`` and the core reset), the 7 decode nets, the 9 nets of
-the counters' own cells and the three bit-31 outputs, 288 in all. The frozen
-top's ECO rounds cleared 25 to 28 neighbouring nets for each new or moved
-cell (2,356 for 93 cells and 772 for 28 in run top_14), so the 144 cells can
-clear about 4,000. The goals in ``signoff/bac_top_eco.toml`` are therefore:
+That makes 96 + 32 + 7 + 3 x 16 = 183 cells, and none is removed. The nets
+whose pins change are the 96 cut ``D`` nets and the 96 new ones, 32 inverted
+and 32 true write data nets, the 13 flop outputs of the decode (ten address
+bits, ``reg_ack``, ``write_q`` and the core reset), 7 decode nets, and for
+each counter 16 nets of its own cells, its 32 flop outputs, its 3 event
+outputs and its copy of the core reset, about 430 in all. The frozen top's
+ECO rounds cleared 25 to 28 neighbouring nets for each new or moved cell
+(2,356 for 93 cells and 772 for 28 in run top_14), so the 183 cells can
+clear about 5,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
 
 .. list-table::
    :header-rows: 1
@@ -991,8 +998,8 @@ clear about 4,000. The goals in ``signoff/bac_top_eco.toml`` are therefore:
      - Goal
      - Reason
    * - ``cells_added``
-     - 200 or fewer
-     - 144 cells of the change, and up to 56 buffers of repair
+     - 230 or fewer
+     - 183 cells of the change, and a quarter as many again for repair
    * - ``cells_removed``
      - 0
      - the change only adds cells
@@ -1000,8 +1007,8 @@ clear about 4,000. The goals in ``signoff/bac_top_eco.toml`` are therefore:
      - 0
      - every start cell is locked while the new cells are placed
    * - ``nets_rerouted``
-     - 4,400 or fewer
-     - 288 nets of the change and about 28 neighbours for each new cell
+     - 5,600 or fewer
+     - 430 nets of the change and about 28 neighbours for each new cell
 
 Repair after the edit adds buffers and sizes only the change's own cells,
 and swaps start cells only to their Vt twins, which keep their footprint. The

@@ -199,7 +199,7 @@ proc route_changes {places_before pins_before} {
   # keeps the wires that are still in place.
   set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  global_route
+  global_route -verbose -congestion_report_file $::env(STAGE_REPORTS)/[file tail [file rootname $::env(STAGE_OUTPUT)]]_congestion.rpt
 
   # DETAILED ROUTE AND FILL
   # A pin with no access point (DRT-1231) on a net that the change did not

@@ -31,14 +31,57 @@ proc flop_output {name} {
   return [[[flop $name] findITerm QN] getNet]
 }
 
+# A source net is taken from the copy of it, through buffers of the frozen
+# netlist, whose driver is nearest to the cells that it feeds.
+proc nearest_copy {net x y} {
+  set best $net
+  set best_distance 1e18
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue candidate]
+    if {[dict exists $seen [$candidate getName]]} continue
+    dict set seen [$candidate getName] 1
+    set driver [$candidate getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} continue
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  return $best
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set address_flops {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend address_flops [flop "u_registers.address_q\[$bit\]"]
+}
+lassign [centre $address_flops] decode_x decode_y
 set ack_n [flop_output u_registers.reg_ack]
 set write_n [flop_output u_registers.write_q]
-set reset [flop_output u_clocking.core_rst_n]
+set reset_source [flop_output u_clocking.core_rst_n]
 for {set bit 0} {$bit < 10} {incr bit} {
   set address_n($bit) [flop_output "u_registers.address_q\[$bit\]"]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  set wdata_n($bit) [flop_output "u_registers.wdata_q\[$bit\]"]
 }
 
 # NEW CELLS
@@ -63,7 +106,8 @@ proc add_net {name} {
 # WRITE DECODE
 # Word addresses 5, 6 and 7 share bits 9 to 2. The write lands at the edge
 # that ends the acknowledge cycle, when the pool clock runs, and never in
-# reset.
+# reset. The reset source is active high (QN of the reset flop).
+set decode_reset [nearest_copy $reset_source $decode_x $decode_y]
 set high [add_net eco_decode_high]
 add_cell AND4x1_ASAP7_75t_L eco_decode_high_and \
   [list A $address_n(9) B $address_n(8) C $address_n(7) D $address_n(6) Y $high]
@@ -72,7 +116,7 @@ add_cell AND3x1_ASAP7_75t_L eco_decode_middle_and \
   [list A $address_n(5) B $address_n(4) C $address_n(3) Y $middle]
 set blocked [add_net eco_decode_blocked]
 add_cell OR4x1_ASAP7_75t_L eco_decode_blocked_or \
-  [list A $address_n(2) B $ack_n C $write_n D $reset Y $blocked]
+  [list A $address_n(2) B $ack_n C $write_n D $decode_reset Y $blocked]
 set open [add_net eco_decode_open]
 add_cell INVx1_ASAP7_75t_L eco_decode_open_inv [list A $blocked Y $open]
 set common [add_net eco_decode_common]
@@ -83,48 +127,103 @@ set address(1) [add_net eco_decode_address_1]
 add_cell INVx1_ASAP7_75t_L eco_decode_address_1_inv [list A $address_n(1) Y $address(1)]
 
 # WRITE DATA
+# One inverter a bit serves the three counters.
+set counters {
+  corrected     ecc_corrected_count     corrected_events_q     {1 0}
+  uncorrectable ecc_uncorrectable_count uncorrectable_events_q {0 1}
+  errors        deq_error_count         short_events_q         {0 0}
+}
 set wdata {}
 for {set bit 0} {$bit < 32} {incr bit} {
+  set users {}
+  foreach {label register events select} $counters {
+    lappend users [flop "u_statistics.$register\[$bit\]"]
+  }
+  lassign [centre $users] x y
+  set source [nearest_copy [flop_output "u_registers.wdata_q\[$bit\]"] $x $y]
   set net [add_net eco_wdata_$bit]
-  add_cell INVx1_ASAP7_75t_L eco_wdata_${bit}_inv [list A $wdata_n($bit) Y $net]
+  add_cell INVx1_ASAP7_75t_L eco_wdata_${bit}_inv [list A $source Y $net]
   lappend wdata $net
 }
 
 # COUNTERS
 # Each counter bit's next value, as synthesized, is cut from its flop and
-# passed through (write_n | data) & (next | take), where take is a write or
-# a carry out of bit 31. With at most four events a cycle, a carry out shows
-# as bit 31 set before and clear after the sum. Reset clears the sum, and
-# both the write and the carry are blocked in reset.
-set counters {
-  corrected     ecc_corrected_count     {1 0}
-  uncorrectable ecc_uncorrectable_count {0 1}
-  errors        deq_error_count         {0 0}
-}
-foreach {label register select} $counters {
+# passed through (write_n | data) & (next | take), where take is a write or a
+# carry out of bit 31. The carry out is found from the flops, without the
+# sum: bits 31 to 3 all set and a carry out of bits 2 to 0 plus the events,
+# which are at most 7. The flops give inverted values, and the majority gate
+# gives the inverted carry of inverted inputs. Reset clears the sum, and
+# blocks both the write and the carry. The OA22 is SLVT because the sum's
+# upper bits come at the end of the counter's SLVT carry chain. The write and
+# take nets each reach 32 bits through one BUFx8.
+foreach {label register events select} $counters {
+  set bits {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend bits [flop "u_statistics.$register\[$bit\]"]
+  }
+  lassign [centre $bits] counter_x counter_y
+  set counter_reset [nearest_copy $reset_source $counter_x $counter_y]
+
   lassign $select address_1_low address_0_low
   set select_1 [expr {$address_1_low ? $address_n(1) : $address(1)}]
   set select_0 [expr {$address_0_low ? $address_n(0) : $address(0)}]
   set write_enable_n [add_net eco_${label}_write_n]
   add_cell NAND3x1_ASAP7_75t_L eco_${label}_write_nand \
     [list A $common B $select_1 C $select_0 Y $write_enable_n]
+  set write_enable_fanout [add_net eco_${label}_write_fanout]
+  add_cell BUFx8_ASAP7_75t_L eco_${label}_write_buf [list A $write_enable_n Y $write_enable_fanout]
 
-  set top_flop [flop "u_statistics.$register\[31\]"]
-  set top_next [[$top_flop findITerm D] getNet]
+  set upper {}
+  for {set bit 3} {$bit < 32} {incr bit} {
+    lappend upper [[[lindex $bits $bit] findITerm QN] getNet]
+  }
+  set any_clear {}
+  for {set group 0} {$group < 6} {incr group} {
+    set inputs [lrange $upper [expr {5 * $group}] [expr {5 * $group + 4}]]
+    set net [add_net eco_${label}_clear_$group]
+    set master [expr {[llength $inputs] == 5 ? "OR5x1_ASAP7_75t_L" : "OR4x1_ASAP7_75t_L"}]
+    set pins {}
+    foreach pin {A B C D E} input $inputs {
+      if {$input ne ""} {
+        lappend pins $pin $input
+      }
+    }
+    add_cell $master eco_${label}_clear_${group}_or [concat $pins [list Y $net]]
+    lappend any_clear $net
+  }
+  set low_carry_n {}
+  set event_0_n [flop_output "u_statistics.$events\[0\]"]
+  set net [add_net eco_${label}_carry_n_1]
+  add_cell OR2x2_ASAP7_75t_L eco_${label}_carry_1_or \
+    [list A [[[lindex $bits 0] findITerm QN] getNet] B $event_0_n Y $net]
+  for {set bit 1} {$bit < 3} {incr bit} {
+    set next [add_net eco_${label}_carry_n_[expr {$bit + 1}]]
+    add_cell MAJx2_ASAP7_75t_L eco_${label}_carry_[expr {$bit + 1}]_maj \
+      [list A [[[lindex $bits $bit] findITerm QN] getNet] B [flop_output "u_statistics.$events\[$bit\]"] \
+        C $net Y $next]
+    set net $next
+  }
+  set clear_low [add_net eco_${label}_clear_low]
+  add_cell OR4x1_ASAP7_75t_L eco_${label}_clear_low_or \
+    [list A [lindex $any_clear 0] B [lindex $any_clear 1] C [lindex $any_clear 2] D [lindex $any_clear 3] Y $clear_low]
+  set clear_high [add_net eco_${label}_clear_high]
+  add_cell OR3x1_ASAP7_75t_L eco_${label}_clear_high_or \
+    [list A [lindex $any_clear 4] B [lindex $any_clear 5] C $net Y $clear_high]
   set carry_n [add_net eco_${label}_carry_n]
   add_cell OR3x1_ASAP7_75t_L eco_${label}_carry_or \
-    [list A [[$top_flop findITerm QN] getNet] B $top_next C $reset Y $carry_n]
+    [list A $clear_low B $clear_high C $counter_reset Y $carry_n]
   set take [add_net eco_${label}_take]
   add_cell NAND2x1_ASAP7_75t_L eco_${label}_take_nand [list A $write_enable_n B $carry_n Y $take]
+  set take_fanout [add_net eco_${label}_take_fanout]
+  add_cell BUFx8_ASAP7_75t_L eco_${label}_take_buf [list A $take Y $take_fanout]
 
   for {set bit 0} {$bit < 32} {incr bit} {
-    set counter_flop [flop "u_statistics.$register\[$bit\]"]
-    set data_pin [$counter_flop findITerm D]
+    set data_pin [[lindex $bits $bit] findITerm D]
     set sum [$data_pin getNet]
     set next [add_net eco_${label}_next_$bit]
     $data_pin disconnect
-    add_cell OA22x2_ASAP7_75t_L eco_${label}_next_${bit}_oa \
-      [list A1 $write_enable_n A2 [lindex $wdata $bit] B1 $sum B2 $take Y $next]
+    add_cell OA22x2_ASAP7_75t_SL eco_${label}_next_${bit}_oa \
+      [list A1 $write_enable_fanout A2 [lindex $wdata $bit] B1 $sum B2 $take_fanout Y $next]
     $data_pin connect $next
   }
 }
@@ -181,15 +280,6 @@ set moved_cells [moved_start_cells $places_before $added]
 if {[llength $moved_cells]} {
   error "edit: start cells moved: [join [lrange $moved_cells 0 9]]"
 }
-set displacement 0.0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  lassign [pin_centre $inst 0] centre_x centre_y
-  set displacement [expr {max($displacement, abs($x - $centre_x) + abs($y - $centre_y))}]
-}
-puts [format "edit: new cells placed, up to %.1f um from the centre of their pins" \
-  [ord::dbu_to_microns [expr {round($displacement)}]]]
-
 # ROUTING
 route_changes $places_before $pins_before
 write_db $::env(STAGE_OUTPUT)

@@ -41,7 +41,8 @@ unset_dont_touch [get_cells eco_*]
 
 # REPAIR
 # Small margins, since these parasitics are the ones that sign-off extracts.
-repair_design -slew_margin 5 -max_wire_length $max_wire_length
+# The edit buffers its own high-fanout nets, so repair_design is not run: with
+# the start cells untouchable it stops on nets of the frozen top (RSZ-3006).
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
@@ -63,6 +64,10 @@ if {[llength $moved_cells]} {
   error "eco repair: start cells moved: [join [lrange $moved_cells 0 9]]"
 }
 puts "eco repair: after, [slack_figures]"
+tee -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[regexp {VIOLATED} $electrical]} {
+  error "eco repair: slew, capacitance or fanout violations remain"
+}
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 
