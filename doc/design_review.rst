@@ -494,7 +494,9 @@ figures, and the records of those runs are in ``runs/``.
        accepted 32 or more cycles before the access are overwritten, those
        accepted more than 8 cycles after ``reg_ack`` are kept, and those in
        between may be either.
-     - The bench holds every read-back to the window. ``make formal`` in CI
+     - ``test=registers``, whose error counter part holds every read-back
+       to the window while writes land among short dequeues and ECC
+       errors. ``make formal`` in CI
        proves the same-cycle rule, saturation and reset on the patched
        counter module by k-induction, and its bad case (a write that adds
        the events of its cycle) fails ``write_wins``.
@@ -510,7 +512,10 @@ figures, and the records of those runs are in ``runs/``.
        ``write_q`` and ``address_q``, which hold until the port is idle.
        Moving them to another clock would change the clock of 96 flops and
        the frozen tree.
-     - The bench's write-then-read test on an idle, parked unit.
+     - ``test=registers``: a write then a read of each counter on a
+       parked unit at reset values, with the pool clock's enable low through
+       every write, and again under traffic. With the bench patch alone on
+       the frozen RTL it fails (0x014 reads 0, expected 0xaaaaaaaa).
    * - EC-3
      - Routing only the changed nets stopped on DRT-1231 in run top_09, and
        since then the ECO clears neighbours as well (2,356 and 772 nets for
