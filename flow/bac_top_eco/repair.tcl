@@ -39,11 +39,13 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_*]
 
-# REPAIR
-# Small margins, since these parasitics are the ones that sign-off extracts.
+# HOLD REPAIR
+# A small margin, since these parasitics are the ones that sign-off extracts.
 # The edit buffers its own high-fanout nets, so repair_design is not run: with
 # the start cells untouchable it stops on nets of the frozen top (RSZ-3006).
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+# Setup is left to the SLVT round, because repair_timing's buffer moves crash
+# on a routed database without route guides (signal 11 in
+# grt::GlobalRouter::getPinGridPositions).
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells

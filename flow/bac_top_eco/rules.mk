@@ -32,7 +32,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 eco-synth: eco-sources
 	@scripts/run_stage $(BAC_ECO_SYNTH_V) $(BAC_ECO_BUILD)/logs/1_synth.log \
-	  $(BAC_ECO_SOURCES) flow/bac_top/config.mk flow/bac_top/synth_canonicalize.tcl constraints/bac_top_func.sdc -- \
+	  $(BAC_ECO_SRC)/rtl.sha256 flow/bac_top/config.mk flow/bac_top/synth_canonicalize.tcl constraints/bac_top_func.sdc -- \
 	  sh -c '$(ECO_ORFS) clean_synth && $(ECO_ORFS) $(CURDIR)/$(BAC_ECO_SYNTH_V)'
 	@grep -E "Number of cells|Chip area" $(BAC_ECO_BUILD)/reports/synth/synth_stat.txt | tail -n 2
 

@@ -186,7 +186,8 @@ check-outline:
 CHECK_FOUR_STATE := $(CHECKS_BUILD)/four_state
 CHECK_FOUR_STATE_SOURCES := $(CHECK_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   scripts/checks/four_state_tb.sv
-check-four-state:
+# The frozen RTL and the ECO's patched copy.
+check-four-state: eco-sources
 	@rm -rf $(CHECK_FOUR_STATE)/sticky_ready && mkdir -p $(CHECK_FOUR_STATE)/sticky_ready && cp -r rtl $(CHECK_FOUR_STATE)/sticky_ready/
 	@patch -s -d $(CHECK_FOUR_STATE)/sticky_ready -p1 < tests/cases/checks_four_state_sticky_ready.patch
 	@failed=0; \
@@ -199,6 +200,10 @@ check-four-state:
 	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/rtl.vvp -s four_state_tb $(TOP_RTL) $(CHECK_FOUR_STATE_SOURCES) && \
 	    vvp -n $(CHECK_FOUR_STATE)/rtl.vvp > $(CHECK_FOUR_STATE)/rtl.out; \
 	    cat $(CHECK_FOUR_STATE)/rtl.out; grep -q "^PASS four_state" $(CHECK_FOUR_STATE)/rtl.out') ) || failed=1; \
+	( $(call run_check,$(CHECK_FOUR_STATE)/eco_rtl.log,\
+	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/eco_rtl.vvp -s four_state_tb $(ECO_RTL) $(CHECK_FOUR_STATE_SOURCES) && \
+	    vvp -n $(CHECK_FOUR_STATE)/eco_rtl.vvp > $(CHECK_FOUR_STATE)/eco_rtl.out; \
+	    cat $(CHECK_FOUR_STATE)/eco_rtl.out; grep -q "^PASS four_state" $(CHECK_FOUR_STATE)/eco_rtl.out') ) || failed=1; \
 	exit $$failed
 
 # SCAN SHIFT
