@@ -230,9 +230,9 @@ foreach {label register events select} $counters {
 puts "edit: [llength $added] cells added"
 
 # PLACEMENT
-# Each new cell starts at the centre of the start cells on its nets, the
-# write data inverters at the centre of their counter cells, and the placer
-# moves it to the nearest free sites. Every start cell is locked meanwhile.
+# Each new cell starts at the centre of the start cells on its nets, or, with
+# none, of the new cells placed before it, and the placer moves it to the
+# nearest free sites. Every start cell is locked meanwhile.
 proc pin_centre {inst skip_new} {
   global added
   set x 0
@@ -280,6 +280,7 @@ set moved_cells [moved_start_cells $places_before $added]
 if {[llength $moved_cells]} {
   error "edit: start cells moved: [join [lrange $moved_cells 0 9]]"
 }
+
 # ROUTING
 route_changes $places_before $pins_before
 write_db $::env(STAGE_OUTPUT)

@@ -1,5 +1,4 @@
 source flow/bac_top/open.tcl
-source flow/bac_top/checks.tcl
 source flow/bac_top_eco/common.tcl
 read_db $::env(STAGE_INPUT)
 read_libraries
@@ -51,7 +50,7 @@ repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
 unset_dont_touch [get_cells *]
 
-set free [concat $own]
+set free $own
 foreach inst [$block getInsts] {
   if {![dict exists $places_before [$inst getName]] && ![is_filler $inst]} {
     lappend free $inst
