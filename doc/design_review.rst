@@ -528,7 +528,9 @@ figures, and the records of those runs are in ``runs/``.
        only the change's own cells and swaps start cells only to their Vt
        twins, with every start cell locked, and the edit and repair stages
        fail if a start cell moved.
-     - Sign-off's ``frozen`` check and goals of ``bac_top_eco``.
+     - Sign-off's ``frozen`` check and goals of ``bac_top_eco``, run
+       eco_02: 183 cells added, none removed or moved, 8 swapped to their
+       SLVT twins, 3,010 nets rerouted against a goal of 5,600.
    * - EC-4
      - Release 1.0's rebuild gave GDS files that differ only in the dates of
        their headers, so the rebuilt frozen top cannot be matched to its
@@ -539,7 +541,8 @@ figures, and the records of those runs are in ``runs/``.
        files to release 1.1's record by record with the dates of BGNLIB and
        BGNSTR set to zero. It first runs on a netlist put in the place of the
        LEF, and must fail there.
-     - ``make eco-frozen`` in ``make signoff``.
+     - ``make eco-frozen`` in ``make signoff``. On the rebuild before run
+       eco_02 all ten views were equal to release 1.1's.
    * - EC-5
      - The hand-off rule adds the frozen top's ``bac_top.*`` views. The
        ECO's views under the same names would stop the manifest writer, and

@@ -176,9 +176,9 @@ balances against them.
      - 353.1 ps
      - 280.6 ps
    * - Clock tree path of ``clk`` in the Liberty view, min and max, rising
-       (the min is a slice ``clk`` pin)
+       (the min is a slice ``clk`` pin; the min is short, see Known limits)
      - 205.4, 507.1 ps
-     - 150.2, 175.0 ps (the max is wrong, see Known limits)
+     - 150.2, 175.0 ps (both short, see Known limits)
      - 118.2, 308.5 ps
    * - Every flop and macro clock pin of both levels, earliest to latest
      - 435.1 to 513.8 ps
@@ -373,6 +373,27 @@ standard-cell power with no requests and the buckets and timestamp running,
 from the workload run on the final netlists with parasitics (*Niesen-BAC idle
 power*).
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top alone, by an ECO on release 1.1's routed
+database, and is not released yet: its release run has not been made. What
+changes for integration:
+
+* ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS`` are read/write
+  and stop at 0xFFFFFFFF (*Niesen-BAC interface*, section Register port).
+  Software clears them with a write of 0. The register port's timing, the
+  other registers and every port are unchanged.
+* Outline, pins, the clock tree and the scan chains are release 1.1's. The
+  LEF and the SDCs are the same files. The netlist, GDS, SPEF and Liberty
+  views are new.
+* The Liberty views give ``clk`` the tree's clock tree paths at every
+  corner, with the slice's own tree counted (DR-41). Run eco_02 gave, rising:
+  422.6 to 506.7 ps at SS, 314.1 to 376.4 ps at TT and 251.5 to 308.6 ps at
+  FF.
+* Timing, power and IR drop of run eco_02 are those of release 1.1 within
+  0.1 ps and 0.1 mW (``runs/eco_02_error_counters.rst``).
+
 Known limits
 ------------
 
@@ -382,13 +403,18 @@ Known limits
 * Release 1.1 is signed off from one ``make signoff`` on a clean checkout
   (runs slice_17 and top_14). The hand-off views of that run are listed with
   their SHA-256 in the project's hand-off manifest.
-* The TT Liberty view of ``bac_top`` gives ``clk`` a rising maximum clock
-  tree path of 175.0 ps, where the latest rising clock pin arrives at
-  388.4 ps (the falling figure, 403.6 ps, and the SS and FF views, 507.1 and
-  308.5 ps, are in line with the tree). Release 1.0's TT view gave 384.4 ps.
-  The cause in the view writer is not found; a parent that balances against
-  the TT view must take the maximum from the SS or FF view scaled, or from
-  the table above.
+* The Liberty views of release 1.1 give ``clk`` clock tree paths that leave a
+  slice's own tree out wherever a slice ``clk`` pin is the earliest or latest
+  sink: every minimum (rising 205.4, 150.2 and 118.2 ps at SS, TT and FF,
+  against 422.9, 314.2 and 251.6 ps with the slice's tree) and the TT rising
+  maximum (175.0 ps against 376.4 ps). The view writer picks the sinks by
+  their whole latency but writes their network latency alone (DR-41). A
+  parent that balances against release 1.1's views must add the slice's
+  ``max_clock_tree_path`` and ``min_clock_tree_path`` from the slice's view
+  of the same corner. Release 1.2's views carry the corrected figures, with a
+  note in each view.
+* The worst flop clock pin slew is 46.5 ps at TT, within the 60 ps limit, at
+  a flop 80 um from the other flops of its leaf (DR-42).
 * The four slice ``clk`` pins arrive 15.7 ps apart at SS, against the plan's
   10 ps (8.7 ps at the tree stage; the routed wires of ``u_slice1``'s clock
   chain carry more capacitance than the placement estimate on which the tree

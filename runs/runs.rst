@@ -307,6 +307,24 @@ with parasitics extracted from the layout, hold then after repair.
      -
      -
      -
+   * - :doc:`eco_01_carry_from_sum`
+     - ``bac_top_eco``
+     - edit on top_14's final database, repair stopped (trial outside make)
+     - -354.9
+     - -31232.9
+     - +5.4
+     - 0
+     - 0
+     - 144 cells added
+   * - :doc:`eco_02_error_counters`
+     - ``bac_top_eco``
+     - ECO to GDS on the rebuilt frozen top, sign-off
+     - +14.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 33433 (85.2%), 183 cells added
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

@@ -20,69 +20,102 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 
 ## Status
 
-Release 1.1 is built from commit 9d4f1a5; the commits after it add only the
-release run's records and documents (`git diff 9d4f1a5 -- rtl constraints
-flow scripts tests signoff/*.toml` is empty). One `make -j4 signoff` from a
-clean checkout of 9d4f1a5, with an empty build folder, ran in 3 h 22 min
-(04:42 to 08:04 UTC on 2026-12-26, runs slice_17 and top_14,
-`runs/release_1_1.rst`) and gave a SIGNOFF PASS for `bac_slice` (28 checks)
-and for `bac_top` (29 checks), flat timing over both levels closed in
-`func` and `shift` at SS and FF, and `make checks` passed, the slice budget
-check included. `signoff run --release` then passed on both levels at the
-same checkout (29 and 30 checks, lock and record compared), and
-`make handoff` wrote the views whose manifest is
-`runs/handoff_manifest.tsv`. The targets table below gives that run's
-figures. Release 1.0 (commit fc195fc, runs slice_16 and top_11,
+Release 1.2 makes the three error counters `ECC_CORRECTED`,
+`ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, as an ECO on
+release 1.1's routed top (*Niesen-BAC plan*, section Error counter ECO). It
+is built and signed off on a working build folder, but not released yet:
+
+- `make` rebuilt the frozen design from the frozen RTL and scripts, and
+  `make eco-frozen` found every frozen view equal to release 1.1's: netlists,
+  LEF, Liberty views and SDCs by SHA-256, and both GDS files record by record
+  without their dates.
+- The ECO stages ran on that top in 40 minutes (run eco_02, scripts at commit
+  d5e6fa8, `runs/eco_02_error_counters.rst`). `signoff run` of `bac_top_eco`
+  passed every check but `record`, which had no row yet, and then passed
+  whole with `--record`. Flat timing over the ECO'd top closed in `func` and
+  `shift` at SS and FF, `make checks` passed on the ECO'd top, and
+  `make handoff` wrote its views under the names `bac_top.*`.
+- Open: the release run, one `make -j4 signoff` from a clean checkout at one
+  commit, then `signoff run --release` on `bac_slice`, `bac_top` and
+  `bac_top_eco` and `make handoff-record`. Until then the hand-off of record
+  is release 1.1's, and the targets table below gives its figures.
+
+Release 1.1 is built from commit 9d4f1a5 (runs slice_17 and top_14,
+`runs/release_1_1.rst`), with SIGNOFF PASS on both levels and both release
+runs passed; its manifest is `runs/release_1_1_manifest.tsv`. It stays
+buildable from its commit, and this checkout rebuilds its top as the ECO's
+start. Release 1.0 (commit fc195fc, runs slice_16 and top_11,
 `runs/release_1_0.rst`) stays buildable from its commit.
 
-What changed from release 1.0 (review items in `doc/design_review.rst`):
+What changes in release 1.2 (review items in `doc/design_review.rst`):
 
-- The top keeps its side of the slice port budgets at all four slices (DR-24):
-  a 16-bit copy of the `now` counter for each slice, held beside `now` at the
-  strip's end of the spine, budget views of the slice in the top's flow, and
-  60 um repeaters (*Niesen-BAC plan*, section Slice port budgets).
-  `make check-slice-budgets` is part of `make checks`; release 1.0 fails it
-  (480.8 ps of 320, 271.1 of 260, 63.4 ps of hold against 25), release 1.1
-  passes it (295.7, 248.8, none).
-- `spill_credit_ready` is constrained at its own 400 ps (DR-35).
-- The ECO reroutes only the nets whose pins or cells moved (DR-36): 200 and
-  55 nets in top_14, against 11,691 and 6,901 neighbour nets cleared in
-  top_10.
-- `make check-clock-slew` holds the 68 SRAM clock pins of the flat design to
-  60 ps at TT (DR-38). The configuration banks' measured clock lead is
-  derived as enough in the plan (DR-37).
-- The bench kills two more mutants (DR-26, DR-31); the other eight survivors
-  of release 1.0 are listed as equivalent or unreachable at the ports, with
-  their reasons (DR-25, DR-27 to DR-30, DR-32 to DR-34).
-- The slice is unchanged: its databases, netlists and views are those of
-  release 1.0 byte for byte.
+- The error counters take a written value and stop at 0xFFFFFFFF
+  (*Niesen-BAC interface*, section Register port). A write lands at the edge
+  that ends the `reg_ack` cycle, when the pool clock runs also on a parked
+  unit (EC-2), and wins over the events of that edge (EC-1). The RTL and
+  bench changes are the patches in `eco/`, which `make eco-sources` applies
+  to a copy; `rtl/` and `tb/` stay as frozen.
+- The ECO adds 183 cells to the frozen final database with every start cell
+  locked, and removes or moves none (EC-3). The SLVT round swaps eight start
+  cells to their twins and keeps every wire, so the ECO's own figure is
+  sign-off's: setup +14.8 ps, hold +5.4 ps.
+- The hand-off takes the ECO'd top in place of the frozen one (EC-5). Its
+  Liberty views carry the tree's clock tree paths at every corner: the view
+  writer leaves a slice's own tree out of the earliest and latest sink, so
+  the figures are corrected after it (DR-41, `runs/top_14_views.rst`).
+- `make formal` proves the SEC-DED checker at all 64 positions (DR-43) and
+  the counters' same-cycle rule; both run in CI with their bad cases.
+
+| Figure (run eco_02) | Frozen top (top_14) | ECO'd top |
+|---|---|---|
+| Setup at SS, hold at FF (sign-off) | +14.8 ps, +5.5 ps | +14.8 ps, +5.4 ps |
+| Flat timing `func`, setup at SS and hold at FF | +8.4 ps, +5.5 ps | +8.4 ps, +5.4 ps |
+| Cells added, removed, resized, moved (goals 230, 0, none, 0) | | 183, 0, 8, 0 |
+| Nets rerouted (goal 5,600) | | 3,010 |
+| Placed cells, standard cell area | 29,593, 3,974.0 um² | 29,776, 3,995.6 um² |
+| SLVT share, hold buffer area | 15.87%, 2.49% | 16.1%, 2.47% |
+| Power at TT, static IR drop | 268.4 mW, 1.71% | 268.4 mW, 1.71% |
+| Mutants, all and control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Coverage, lines and branches | 100%, 98.99% | 100%, 99.03% |
+| TT Liberty view, `clk` maximum rising clock tree path | 175.0 ps (wrong) | 376.4 ps |
 
 Open, and listed:
 
+- The release run of 1.2, as above.
 - The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
-  10 ps (DR-40). Skew over both levels, flat timing and every slice budget
-  pass with it. The tree is balanced on wires estimated from placement, and
-  the routed repeater wires of the far slice's clock chain carry more
-  capacitance than estimated.
-- The TT Liberty view of `bac_top` gives a rising maximum clock tree path of
-  175.0 ps for `clk`, against the tree's 388.4 ps (DR-41); the SS and FF
-  views are in line with the tree.
-- The ECO's own slack estimate and the extraction still differ by up to
-  54 ps (DR-36); the SLVT stage, which keeps every wire, closes timing.
-- The bank-read mutant of the slice (DR-27) cannot be seen at the ports, and
-  sign-off's design check refuses a probe inside the design.
+  10 ps (DR-40). The ECO keeps the frozen clock tree, so 1.2 has the same
+  spread.
+- The worst flop clock pin slew is 46.5 ps at TT, within the 60 ps limit; a
+  leaf buffer drives 88 um of M2 to a flop 80 um from its cluster (DR-42).
+  The fix changes the frozen tree.
+- The corrected TT view's latest clock pin (376.4 ps) lies 12.0 ps before
+  the latest pin of the flat design (388.4 ps), and the cause is not
+  checked.
+- The interface specification's write window leaves three cases open, which
+  the bench avoids: an ECC event of an age-sweep read has no accepted
+  operation; the window counts from acceptance while the read window of
+  enqueues counts from the decision, with no stated bound between them; and
+  one slice cycle in which both lanes read damaged records is one event.
+- The bank-read mutant of the slice (DR-27) cannot be seen at the ports.
+  With other random draws of mutants than sign-off's (seeds 2 to 5), the
+  bench catches 20 to 26 of 30; the survivors of those draws lie outside the
+  changed logic.
 - `signoff/pending` is empty.
 
 Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
 slice port budgets (`doc/slice_budgets.rst`), flat timing
 (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
-are written by `make doc-tables` from run top_14.
+were written by `make doc-tables` from run top_14; the target now reads the
+ECO'd top's reports, for the release run of 1.2.
 
 Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
 24,333 (23,724 in release 1.0, before the slice counters), against the first
 estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
+
+Release 1.1's figures (runs slice_17 and top_14); the ECO'd top's are in the
+table under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,22 +151,30 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-the four-state reset simulation with its fault case, the slice's flow through
-global placement, `signoff run --early` on both levels (the slice on its placed
-database, the top on its synthesized netlist), and the floorplan and scan
-conformance check with its fault case. It ends with a line `N passed, N failed`
-and takes about 10 minutes.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and on `bac_top_eco` (the patched copy of the RTL and bench), holds the ECO's
+sign-off configuration to the frozen top's, runs `make formal` (the SEC-DED
+proof on the frozen RTL and the error counters' same-cycle rule on the
+patched RTL, each after its bad case) and the view correction's small case,
+the four-state reset simulation with its fault case on the frozen and the
+patched RTL, the slice's flow through global placement, `signoff run --early`
+on both levels (the slice on its placed database, the top on its synthesized
+netlist), and the floorplan and scan conformance check with its fault case.
+It ends with a line `N passed, N failed` and takes about 12 minutes.
 
 Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, their whole `signoff` runs, flat timing, the hand-off views and `make checks`; 3 h 22 min with `-j4` on 15 cores (release 1.1; 3 h 19 min for release 1.0), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; 3 h 22 min with `-j4` on 15 cores for release 1.1 without the ECO, which adds about 40 minutes of stages and a sign-off run, where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make eco-final-report` | the error counter ECO on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
+| `make eco-frozen` | the rebuilt frozen top and slice against release 1.1's manifest and GDS records, after its bad case |
+| `make eco-handoff` | the ECO'd top's GDS, LEF, Liberty, netlist, SPEF and SDCs; `make handoff` hands them over as `bac_top.*` |
+| `make formal` | the SEC-DED proof and the error counter proof with their bad cases |
 | `make slice-handoff` | `bac_slice` to GDS with its LEF, Liberty for SS, TT and FF, netlist, SPEF and SDCs |
-| `make top-handoff` | `bac_top` to GDS with the same set of views |
-| `make top-flat-timing` | flat timing over both levels' final netlists and SPEF, `func` and `shift`, at SS and FF |
-| `make checks` | the project's own checks of the targets that `signoff` does not measure |
+| `make top-handoff` | the frozen `bac_top` to GDS with the same set of views |
+| `make eco-flat-timing` | flat timing over the ECO'd top's and the slice's final netlists and SPEF, `func` and `shift`, at SS and FF (`make top-flat-timing` for the frozen top) |
+| `make checks` | the project's own checks of the targets that `signoff` does not measure, on the slice and the ECO'd top |
 | `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/handoff`, with a SHA-256 manifest; `make handoff-record` copies the manifest to `runs/` |
 | `make doc-tables DOC_RUN=top_NN` | the result tables of the hand-off notes, from the flat timing and check reports |
 | `make top-budget-views` | the slice's budget views, on which the top is laid out: its timing models at SS and FF with the port arcs set from its budgets and the mean edge of its flops |
@@ -154,4 +195,5 @@ The machine must provide these, which the project does not install:
 - OpenROAD, OpenSTA, Yosys with `read_slang`, and OpenROAD-flow-scripts with
   its ASAP7 platform in `$FLOW_HOME`.
 - Verilator and Icarus Verilog.
+- SymbiYosys (`sby`) with Yosys's ABC and Z3, for `make formal`.
 - Python 3 and GNU make.
