@@ -551,4 +551,5 @@ figures, and the records of those runs are in ``runs/``.
      - The ECO's rules hand over the ECO'd top under the names
        ``bac_top.*`` in place of the frozen one. The frozen top's views are
        still built, for the check against release 1.1.
-     - ``make handoff`` and its manifest.
+     - ``make handoff`` on run eco_02: 22 views, those named ``bac_top.*``
+       from the ECO'd build.
