@@ -52,7 +52,8 @@ Sign-off of the ECO'd top
 
 ``signoff run signoff/bac_top_eco.toml`` passed 30 checks and failed only
 ``record``, because ``runs/signoff.csv`` had no row for ``bac_top_eco`` yet.
-A second whole run with ``--record`` wrote that row. The ``frozen`` check
+A second whole run with ``--record`` wrote that row and ended in SIGNOFF
+PASS (30 checks passed; ``record`` wrote 21 figures and compared none). The ``frozen`` check
 passed with every kept item unchanged:
 
 .. list-table::

@@ -41,3 +41,24 @@ bac_top,setup_slack_ns,0.01475
 bac_top,synth_cells,24333
 bac_top,timed_endpoints,15688
 bac_top,wire_length_um,273478
+bac_top_eco,bench_cycles,5864
+bac_top_eco,bench_decisions_per_cycle,2.429
+bac_top_eco,bench_dequeues_per_cycle,2.378
+bac_top_eco,bench_full_end_ns,3832.8
+bac_top_eco,bench_full_start_ns,1162.8
+bac_top_eco,bench_idle_end_ns,5219.4
+bac_top_eco,bench_idle_start_ns,3884.4
+bac_top_eco,bench_latency_cycles_max,12
+bac_top_eco,bench_latency_cycles_min,11
+bac_top_eco,cell_area_um2,3995.65
+bac_top_eco,core_area_um2,39230.2
+bac_top_eco,die_area_um2,40111.6
+bac_top_eco,excepted_endpoints,0
+bac_top_eco,exceptions,2
+bac_top_eco,hold_slack_ns,0.005413
+bac_top_eco,period_ns,0.889
+bac_top_eco,power_mw,268.445
+bac_top_eco,setup_slack_ns,0.014821
+bac_top_eco,synth_cells,24063
+bac_top_eco,timed_endpoints,15688
+bac_top_eco,wire_length_um,275658

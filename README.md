@@ -31,8 +31,9 @@ is built and signed off on a working build folder, but not released yet:
   without their dates.
 - The ECO stages ran on that top in 40 minutes (run eco_02, scripts at commit
   d5e6fa8, `runs/eco_02_error_counters.rst`). `signoff run` of `bac_top_eco`
-  passed every check but `record`, which had no row yet, and then passed
-  whole with `--record`. Flat timing over the ECO'd top closed in `func` and
+  passed every check but `record`, which had no row yet. A second whole run
+  with `--record` gave SIGNOFF PASS (30 checks; `record` wrote the row, and
+  compared nothing). Flat timing over the ECO'd top closed in `func` and
   `shift` at SS and FF, `make checks` passed on the ECO'd top, and
   `make handoff` wrote its views under the names `bac_top.*`.
 - Open: the release run, one `make -j4 signoff` from a clean checkout at one
