@@ -53,7 +53,9 @@ Sign-off of the ECO'd top
 ``signoff run signoff/bac_top_eco.toml`` passed 30 checks and failed only
 ``record``, because ``runs/signoff.csv`` had no row for ``bac_top_eco`` yet.
 A second whole run with ``--record`` wrote that row and ended in SIGNOFF
-PASS (30 checks passed; ``record`` wrote 21 figures and compared none). The ``frozen`` check
+PASS (30 checks passed; ``record`` wrote 21 figures and compared none).
+``signoff run --release`` of ``bac_top_eco`` on the same build then gave
+SIGNOFF PASS with 31 checks, ``record`` 23 of 23 compared. The ``frozen`` check
 passed with every kept item unchanged:
 
 .. list-table::
@@ -134,7 +136,8 @@ Not run or not checked
 ----------------------
 
 * The release run: one ``make -j4 signoff`` from a clean checkout, and
-  ``signoff run --release`` on the three configurations.
-* ``make handoff`` of the ECO'd views and its manifest.
+  ``signoff run --release`` on the three configurations from it.
+* ``make handoff-record``: the hand-off of this build was written
+  (22 views, the top's from the ECO'd build) but its manifest is not kept.
 * The figures of the frozen top's own sign-off were not run again here; the
   frozen top is release 1.1's, file for file.
