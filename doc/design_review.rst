@@ -7,7 +7,7 @@ plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
 found in the runs of the top, DR-35 to DR-41 after release 1.0, and DR-42
-and DR-43 after release 1.1. EC-1 to EC-5 were found in the review of the
+to DR-44 after release 1.1. EC-1 to EC-5 were found in the review of the
 error counter ECO of release 1.2 (plan, section Error counter ECO).
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
@@ -483,6 +483,28 @@ figures, and the records of those runs are in ``runs/``.
        collapsed miter, under a second). Its bad case, column 44 made equal
        to column 41 in a copy of the ECC package, fails
        ``single_corrects`` and ``double_flagged``.
+   * - DR-44
+     - The slice's Liberty views give its own clock tree path as one figure
+       written with an ideal ``clk`` slew, where the top delivers 29 to 33 ps
+       at ``u_slice1/clk``. The slice's first delay buffer then runs about
+       8 ps slower, so the views understate the slice's clock latency by
+       9.8, 8.1 and 6.6 ps at SS, TT and FF, and every arc that carries it
+       (510 of 628 values). At TT the ECO'd top's corrected view gives a
+       latest clock pin of 376.4 ps against 388.4 ps flat; 3.9 ps of the
+       rest is the driving cell that flat timing puts on ``clk`` and the
+       views leave out by design.
+     - minor
+     - Not fixed, since the slice views are frozen. A fix is to write the
+       slice's views with an input transition on ``clk`` at the slew that
+       the top delivers (14.8 to 30.4 ps at TT over the four instances), or
+       to take the top view's internal latency from a flat session with the
+       slice netlist and SPEF. Sign-off of the top reads the slice views,
+       while flat timing, which closes, and ``make check-insertion`` read
+       the slice netlist.
+     - Read in sta sessions on the slice's final database at TT with 0 and
+       33 ps on ``clk`` (201.4 and 210.2 ps written) and flat on run
+       eco_02 (384.5 ps with the view's constraints, 388.4 ps with flat
+       timing's). Open.
    * - EC-1
      - A write of 0 to ``DEQ_ERRORS`` a few cycles around a short dequeue:
        the read window of the register port lets the read-back be 0 or 1

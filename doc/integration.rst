@@ -415,6 +415,12 @@ Known limits
   note in each view.
 * The worst flop clock pin slew is 46.5 ps at TT, within the 60 ps limit, at
   a flop 80 um from the other flops of its leaf (DR-42).
+* The slice's Liberty views were written with an ideal ``clk`` slew and
+  understate the slice's clock latency by 9.8, 8.1 and 6.6 ps at SS, TT and
+  FF against the 29 to 33 ps that the top delivers (DR-44). The top's views
+  inherit it wherever a slice ``clk`` pin is their earliest or latest sink:
+  at TT the latest clock pin of the flat design is 388.4 ps, against 376.4 ps
+  in release 1.2's view.
 * The four slice ``clk`` pins arrive 15.7 ps apart at SS, against the plan's
   10 ps (8.7 ps at the tree stage; the routed wires of ``u_slice1``'s clock
   chain carry more capacitance than the placement estimate on which the tree

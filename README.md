@@ -90,9 +90,11 @@ Open, and listed:
 - The worst flop clock pin slew is 46.5 ps at TT, within the 60 ps limit; a
   leaf buffer drives 88 um of M2 to a flop 80 um from its cluster (DR-42).
   The fix changes the frozen tree.
-- The corrected TT view's latest clock pin (376.4 ps) lies 12.0 ps before
-  the latest pin of the flat design (388.4 ps), and the cause is not
-  checked.
+- The slice's Liberty views understate its clock latency by 6.6 to 9.8 ps,
+  because they were written with an ideal `clk` slew (DR-44). The top's
+  corrected TT view therefore gives a latest clock pin of 376.4 ps against
+  388.4 ps flat. Flat timing, which reads the slice netlist, closes; the fix
+  changes the frozen slice views.
 - The interface specification's write window leaves three cases open, which
   the bench avoids: an ECC event of an age-sweep read has no accepted
   operation; the window counts from acceptance while the read window of
