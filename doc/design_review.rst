@@ -11,7 +11,9 @@ to DR-44 after release 1.1. EC-1 to EC-5 were found in the review of the
 error counter ECO of release 1.2 (plan, section Error counter ECO).
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
-in the release run of both levels. Each row names the test that now catches
+in the release run of both levels. The mutant check of ``bac_top_eco`` in run
+eco_02 left six of them (DR-28 to DR-30 and DR-32 to DR-34) and no new
+survivor; none lies in the changed logic. Each row names the test that now catches
 the mutant, or gives the reason why no run at the ports can. Severity none
 means that the mutant changes nothing that the interface specification
 constrains at the ports.

@@ -1019,7 +1019,8 @@ Sign-off names
 
 * Levels ``bac_slice`` and ``bac_top``, configured in
   ``signoff/bac_slice.toml`` and ``signoff/bac_top.toml``, each including its
-  locked limits file.
+  locked limits file. The ECO'd top of release 1.2 is ``bac_top_eco``
+  (``signoff/bac_top_eco.toml``), whose locked limits equal ``bac_top``'s.
 * Modes ``func`` and ``shift``, clock ``clk``, port prefixes as in the
   interface specification.
 * The workload run of the top testbench prints ``FIGURE decisions_per_cycle``
