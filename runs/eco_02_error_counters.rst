@@ -132,6 +132,12 @@ ECO'd top and its four slices closed in ``func`` and ``shift`` at SS and FF.
 The ECO'd views give ``clk`` the tree's clock tree paths at every corner
 (TT maximum rising 376.4 ps, corrected from the writer's 175.0 ps, DR-41).
 
+``make -j4 signoff`` then ran whole on the same build at commit ee999c1, with
+every stage up to date, from 12:53 to 13:21 UTC. It gave SIGNOFF PASS for
+``bac_slice`` (29 checks), ``bac_top`` (30) and ``bac_top_eco`` (31, the
+record compared), 10 of 10 frozen views equal in ``make eco-frozen``, flat
+timing closed on both tops, and ``make checks`` passed.
+
 Not run or not checked
 ----------------------
 

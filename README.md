@@ -37,6 +37,10 @@ is built and signed off on a working build folder, but not released yet:
   passed 31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd top closed in `func` and
   `shift` at SS and FF, `make checks` passed on the ECO'd top, and
   `make handoff` wrote its views under the names `bac_top.*`.
+- `make -j4 signoff` then ran whole on that build, with every stage up to
+  date, in 28 minutes: SIGNOFF PASS for `bac_slice` (29 checks), `bac_top`
+  (30) and `bac_top_eco` (31), `make eco-frozen` 10 of 10 views equal, flat
+  timing closed and `make checks` passed.
 - Open: the release run, one `make -j4 signoff` from a clean checkout at one
   commit, then `signoff run --release` on `bac_slice`, `bac_top` and
   `bac_top_eco` and `make handoff-record`. Until then the hand-off of record
