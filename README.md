@@ -34,9 +34,9 @@ is built and signed off on a working build folder, but not released yet:
   passed every check but `record`, which had no row yet. A second whole run
   with `--record` gave SIGNOFF PASS (30 checks; `record` wrote the row, and
   compared nothing), and `signoff run --release` on the same build then
-  passed 31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd top closed in `func` and
-  `shift` at SS and FF, `make checks` passed on the ECO'd top, and
-  `make handoff` wrote its views under the names `bac_top.*`.
+  passed 31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd
+  top closed in `func` and `shift` at SS and FF, `make checks` passed on the
+  ECO'd top, and `make handoff` wrote its views under the names `bac_top.*`.
 - `make -j4 signoff` then ran whole on that build, with every stage up to
   date, in 28 minutes: SIGNOFF PASS for `bac_slice` (29 checks), `bac_top`
   (30) and `bac_top_eco` (31), `make eco-frozen` 10 of 10 views equal, flat
