@@ -232,7 +232,11 @@ HANDOFF_VIEWS := $(filter-out bac_top%,$(HANDOFF_VIEWS)) bac_top.gds=$(BAC_ECO_G
     $(BAC_ECO_SPEF_SS) $(BAC_ECO_SPEF_TT) $(BAC_ECO_SPEF_FF) $(BAC_ECO_SDCS),$(notdir $(view))=$(view))
 
 # SIGN-OFF
-eco-signoff: eco-final-report eco-frozen $(TOP_SIGNOFF_DEPS)
+# Sign-off reads the patched copy's RTL and bench and its synthesized netlist,
+# besides the ECO'd database. scripts/check_signoff_prereqs holds this list to
+# the files that signoff/bac_top_eco.toml names.
+BAC_ECO_SIGNOFF_DEPS := eco-synth eco-final-report eco-frozen
+eco-signoff: $(BAC_ECO_SIGNOFF_DEPS) $(TOP_SIGNOFF_DEPS)
 	$(SIGNOFF) run -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) signoff/bac_top_eco.toml --out $(BAC_ECO_SIGNOFF)
 SIGNOFF_TARGETS += eco-signoff eco-flat-timing eco-handoff
 

@@ -161,7 +161,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
 and on `bac_top_eco` (the patched copy of the RTL and bench), holds the ECO's
-sign-off configuration to the frozen top's, runs `make formal` (the SEC-DED
+sign-off configuration to the frozen top's, checks that `make signoff`
+builds every file that each sign-off configuration names before it runs
+`signoff` on it (with a bad case), runs `make formal` (the SEC-DED
 proof on the frozen RTL and the error counters' same-cycle rule on the
 patched RTL, each after its bad case) and the view correction's small case,
 the four-state reset simulation with its fault case on the frozen and the
