@@ -377,8 +377,10 @@ Release 1.2
 -----------
 
 Release 1.2 changes the top alone, by an ECO on release 1.1's routed
-database, and is not released yet: its release run has not been made. What
-changes for integration:
+database, and is not released yet. Its build from a clean checkout (run
+eco_03) stopped at the ECO's sign-off run on a missing prerequisite; the
+same build, signed off after the fix, passed, but the release run from one
+commit has not been made. What changes for integration:
 
 * ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS`` are read/write
   and stop at 0xFFFFFFFF (*Niesen-BAC interface*, section Register port).

@@ -325,6 +325,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 33433 (85.2%), 183 cells added
+   * - :doc:`eco_03_clean_rebuild`
+     - ``bac_top_eco``
+     - both levels and the ECO from a clean checkout; stopped at the ECO's sign-off run on a missing prerequisite, then signed off and release runs passed on the same build after the fix; not a release
+     - +14.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 33433 (85.2%), 183 cells added
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

@@ -23,28 +23,37 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 Release 1.2 makes the three error counters `ECC_CORRECTED`,
 `ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, as an ECO on
 release 1.1's routed top (*Niesen-BAC plan*, section Error counter ECO). It
-is built and signed off on a working build folder, but not released yet:
+is built and signed off, but not released yet:
 
-- `make` rebuilt the frozen design from the frozen RTL and scripts, and
-  `make eco-frozen` found every frozen view equal to release 1.1's: netlists,
-  LEF, Liberty views and SDCs by SHA-256, and both GDS files record by record
-  without their dates.
-- The ECO stages ran on that top in 40 minutes (run eco_02, scripts at commit
-  d5e6fa8, `runs/eco_02_error_counters.rst`). `signoff run` of `bac_top_eco`
-  passed every check but `record`, which had no row yet. A second whole run
-  with `--record` gave SIGNOFF PASS (30 checks; `record` wrote the row, and
-  compared nothing), and `signoff run --release` on the same build then
-  passed 31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd
-  top closed in `func` and `shift` at SS and FF, `make checks` passed on the
-  ECO'd top, and `make handoff` wrote its views under the names `bac_top.*`.
-- `make -j4 signoff` then ran whole on that build, with every stage up to
-  date, in 28 minutes: SIGNOFF PASS for `bac_slice` (29 checks), `bac_top`
-  (30) and `bac_top_eco` (31), `make eco-frozen` 10 of 10 views equal, flat
-  timing closed and `make checks` passed.
+- Run eco_02, on a working build folder (scripts at commit d5e6fa8,
+  `runs/eco_02_error_counters.rst`): `make` rebuilt the frozen design from
+  the frozen RTL and scripts, `make eco-frozen` found every frozen view equal
+  to release 1.1's (netlists, LEF, Liberty views and SDCs by SHA-256, both
+  GDS files record by record without their dates), and the ECO stages ran on
+  that top in 40 minutes. `signoff run --release` of `bac_top_eco` passed
+  31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd top
+  closed in `func` and `shift` at SS and FF, `make checks` passed on the
+  ECO'd top, and `make -j4 signoff` then ran whole on that build with every
+  stage up to date: SIGNOFF PASS for `bac_slice` (29 checks), `bac_top` (30)
+  and `bac_top_eco` (31).
+- Run eco_03, meant as the release run, from a clean checkout of commit
+  40bcf14 (`runs/eco_03_clean_rebuild.rst`): one `make -j4 signoff` rebuilt
+  both levels to the frozen top's GDS in 3 h 7 min, the frozen top again equal to release 1.1's in all
+  ten views, SIGNOFF PASS for `bac_slice` and `bac_top`, and the ECO stages
+  gave the databases of eco_02 byte for byte. It stopped at the ECO's
+  sign-off run: the `eco-signoff` rule did not build the patched copy and
+  its synthesis, which the run reads. Commit ef1f9d6 adds that prerequisite,
+  and CI now checks the prerequisites of every sign-off target against its
+  configuration. The same build, continued at ef1f9d6 with every stage up
+  to date, gave SIGNOFF PASS for all three, and `signoff run --release`
+  passed on `bac_slice` (29 checks), `bac_top` (30) and `bac_top_eco` (31),
+  each with `record` 23 of 23 compared. That is not a release run, since
+  its layout was built at another commit.
 - Open: the release run, one `make -j4 signoff` from a clean checkout at one
-  commit, then `signoff run --release` on `bac_slice`, `bac_top` and
-  `bac_top_eco` and `make handoff-record`. Until then the hand-off of record
-  is release 1.1's, and the targets table below gives its figures.
+  commit with the fix, then `signoff run --release` on `bac_slice`,
+  `bac_top` and `bac_top_eco` and `make handoff-record`. Until then the
+  hand-off of record is release 1.1's, and the targets table below gives its
+  figures.
 
 Release 1.1 is built from commit 9d4f1a5 (runs slice_17 and top_14,
 `runs/release_1_1.rst`), with SIGNOFF PASS on both levels and both release
@@ -87,7 +96,8 @@ What changes in release 1.2 (review items in `doc/design_review.rst`):
 
 Open, and listed:
 
-- The release run of 1.2, as above.
+- The release run of 1.2, as above: run eco_03 stopped at the ECO's
+  sign-off run on a missing prerequisite.
 - The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
   10 ps (DR-40). The ECO keeps the frozen clock tree, so 1.2 has the same
   spread.
@@ -176,7 +186,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; 3 h 22 min with `-j4` on 15 cores for release 1.1 without the ECO, which adds about 40 minutes of stages and a sign-off run, where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; about 4 h 5 min with `-j4` on 15 cores (run eco_03: 3 h 7 min to the frozen top's GDS, 35 minutes of ECO stages, then the ECO's sign-off run of about 27 minutes), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make eco-final-report` | the error counter ECO on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
 | `make eco-frozen` | the rebuilt frozen top and slice against release 1.1's manifest and GDS records, after its bad case |
 | `make eco-handoff` | the ECO'd top's GDS, LEF, Liberty, netlist, SPEF and SDCs; `make handoff` hands them over as `bac_top.*` |
