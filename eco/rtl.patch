@@ -30,6 +30,24 @@ diff -ruN a/rtl/bac_top.sv b/rtl/bac_top.sv
    );
  
  endmodule
+diff -ruN a/rtl/bac_top_clocking.sv b/rtl/bac_top_clocking.sv
+--- a/rtl/bac_top_clocking.sv
++++ b/rtl/bac_top_clocking.sv
+@@ -116,8 +116,12 @@
+ 
+   assign slice_enable = slice_enable_q;
+   assign pipe_enable = pipe_enable_q;
+-  assign return_enable = return_enable_q;
+   assign pool_enable = pool_enable_q;
+-  assign register_enable = register_enable_q;
++
++  // The output valids and the acknowledge clear on the pin reset, so their
++  // gates also open on the pin. A gate that is closed at power-up or after
++  // scan shift then passes the entry edge.
++  assign return_enable = return_enable_q || !pin_rst_n;
++  assign register_enable = register_enable_q || !pin_rst_n;
+ 
+ endmodule
 diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
 --- a/rtl/bac_top_registers.sv
 +++ b/rtl/bac_top_registers.sv
@@ -44,7 +62,36 @@ diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
  );
  
    // ADDRESSES (word index, byte address / 4)
-@@ -356,4 +358,12 @@
+@@ -65,6 +67,10 @@
+ 
+   localparam logic [31:0] BLOCK_ID = 32'h42414301;
+ 
++  // The largest legal pool limit. Cells admitted within the counters' lag go
++  // above a limit, and this keeps every count below 2**20.
++  localparam logic [19:0] LIMIT_RESET = 20'hFF000;
++
+   typedef enum logic [2:0] {
+     IDLE,
+     DECODE,
+@@ -248,7 +254,7 @@
+       park_enable_q <= 1'b1;
+       ecc_inject_q <= '0;
+       config_index_q <= '0;
+-      shared_limit_q <= 20'hFFFFF;
++      shared_limit_q <= LIMIT_RESET;
+     end
+     else if (register_write) begin
+       case (address_q)
+@@ -298,7 +304,7 @@
+   always_ff @(posedge register_clk) begin
+     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+       if (!rst_n) begin
+-        class_limit_q[class_index] <= 20'hFFFFF;
++        class_limit_q[class_index] <= LIMIT_RESET;
+         class_age_q[class_index] <= 4'd15;
+       end
+       else if (register_write) begin
+@@ -356,4 +362,12 @@
    assign register_busy = state_q != IDLE;
    assign register_config = state_q == DECODE;
  
