@@ -165,7 +165,7 @@ figures, and the records of those runs are in ``runs/``.
    * - DR-16
      - After a class change, the top forms the threshold from the free space
        of the new class while the slice keeps charging the old one, so the old
-       class can exceed its limit by far more than the 2,520-cell reserve.
+       class can exceed its limit by far more than the 2,772-cell reserve.
      - serious
      - On-chip admission is refused while the class of the record differs from
        the configured one, and the record adopts the configured class once its
@@ -514,10 +514,13 @@ figures, and the records of those runs are in ``runs/``.
        added to it, so a bench at the ports cannot tell the two.
      - minor
      - The interface specification gives the same-cycle rule as an internal
-       one (the write wins) and at the ports a window: events of operations
-       accepted 32 or more cycles before the access are overwritten, those
-       accepted more than 8 cycles after ``reg_ack`` are kept, and those in
-       between may be either.
+       one (the write wins) and its outcome at the ports: an enqueue's ECC
+       event is overwritten when its decision leaves in or before the
+       ``reg_ack`` cycle and kept when it leaves later, a sweep read's counts
+       as a decision in the first cycle whose ``dec_time`` shows its slot's
+       tick, and a dequeue's event is overwritten when the dequeue was
+       accepted 32 or more cycles before the access, kept when accepted more
+       than 8 cycles after ``reg_ack``, and either in between.
      - ``test=registers``, whose error counter part holds every read-back
        to the window while writes land among short dequeues and ECC
        errors. ``make formal`` in CI

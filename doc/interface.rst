@@ -174,15 +174,16 @@ on the same lane, and a lane's decisions leave in the order of its enqueues.
 ``dec_valid[i]`` is high for one cycle per decision. ``dec_queue`` repeats the
 request's queue ID.
 
-An enqueue accepted in cycle *t* whose lane was empty and whose slice was free
-leaves its decision in cycle *t* + 11. With contention it waits in its lane
+An enqueue accepted in cycle *t* whose lane had issued every earlier request by
+cycle *t* (a request issues 10 cycles before its decision leaves) and whose slice
+was free leaves its decision in cycle *t* + 11. With contention it waits in its lane
 first. Each slice serves the lanes in round-robin order, so a lane whose head
 waits for a slice issues within four of that slice's issue cycles. The lane
 that each slice serves first after reset is free. A sweep slot is a cycle of
 the slice request bus, so an uncontended enqueue accepted in cycle *t* leaves
 in cycle *t* + 12 when cycle *t* + 4 is a sweep slot, and in *t* + 11
-otherwise. It never leaves later than cycle *t* + 12 when the lane was empty and no
-other lane, dequeue hold, register access or sweep slot competed for its
+otherwise. It never leaves later than cycle *t* + 12 when the lane had issued every
+earlier request by cycle *t* and no other lane, dequeue hold, register access or sweep slot competed for its
 slice.
 
 The decision uses the queue's record (below), the request's class and threshold
@@ -229,6 +230,8 @@ The egress scheduler sends as ``deq_head_time`` the low 16 bits of the
 ``dec_time`` with which it stored the queue's next packet. For a packet stored
 more than ``2**15`` ticks ago it sends ``dec_time - 2**15`` of the current
 cycle, and when it knows of no next packet it sends the current ``dec_time``.
+For a packet stored before a reset of the unit alone it sends the current
+``dec_time``.
 ``dec_time`` is 32 bits wide, so the egress can tell a packet's true age however
 long the queue is paused.
 
@@ -256,7 +259,9 @@ Ordering
        each other
      - Order is free. If both reach the slice in the same cycle, the dequeue
        takes effect first. Both reach it in the same cycle when they are
-       accepted in the same cycle on empty lanes and nothing else competes
+       accepted in the same cycle on empty lanes and nothing else competes.
+       A dequeue accepted in or after the cycle in which the enqueue's
+       decision left takes effect after the enqueue
    * - Operations on one queue 1 to 4 cycles apart in the slice
      - Each sees every earlier update; no update is lost
    * - An enqueue and a dequeue of different queues in one bank, one slice,
@@ -267,7 +272,7 @@ Ordering
      - The access takes the bank for one cycle and no enqueue issues to slice k
        in the cycle whose configuration read it displaces. Enqueues accepted
        after the access's ``reg_ack`` see the new entry; enqueues accepted
-       before it may see either
+       in or before the ``reg_ack`` cycle may see either
    * - Eight pool deltas on one counter in one cycle
      - All are applied in that cycle
    * - A bucket debit, refund, refill and credit pulse in one cycle
@@ -306,9 +311,11 @@ Each slice keeps 1,024 records, one per queue, as 64-bit SEC-DED words.
      - Class that the queue's on-chip cells are charged to
 
 Check bits 63:57 form a (64,57) Hsiao code; any single-bit error is corrected
-and any double-bit error is detected. An uncorrectable record is used as read
-(data bits as stored) and counted. Every operation that reads a record writes
-it back, corrected.
+and any double-bit error is detected. Every operation that reads a record
+writes it back, corrected. An uncorrectable record is used as read (data bits
+as stored), counted, and written back with new check bits over that data, so
+one damage is counted once. Its occupancy and the pool counts can then
+disagree until a reset of the unit alone.
 
 After reset every record is zero, which is a valid code word.
 
@@ -322,16 +329,17 @@ exponent (0 to 15), the threshold in 16-cell units is::
 
     T = min(4095, F >> (E + 1))
 
-so that ``16 * T`` is ``F * 2**(3-E)`` truncated toward zero to a multiple of 16.
-It is less than 16 cells below the exact value (at most 15 whole cells of
+so that below the cap of 4095, ``16 * T`` is ``F * 2**(3-E)`` truncated toward
+zero to a multiple of 16. It is less than 16 cells below the exact value (at most 15 whole cells of
 occupancy) and never above it.
 
 The pool counters follow decisions with a delay. The free space that an
-enqueue uses includes every delta of a decision that left on ``dec_*`` at least
-4 cycles before the enqueue was accepted, and of every dequeue accepted at least
-32 cycles before it. Within that window up to 4 x 10 x 63 = 2,520 cells can be
-admitted beyond the free space, which software must keep in reserve below the
-real buffer size when it sets the limits.
+enqueue uses includes the delta of every decision that left on ``dec_*`` 11 or
+more cycles before the enqueue's own decision, and of no later one, and of every
+dequeue accepted at least 32 cycles before the enqueue was accepted. Up to
+4 x 11 x 63 = 2,772 cells can therefore be admitted beyond the free space,
+which software must keep in reserve below the real buffer size when it sets
+the limits.
 
 HBM buckets
 -----------
@@ -348,10 +356,13 @@ but a spill. In each cycle::
 
 where ``pulse`` is 1 when ``hbm_credit[k]`` is high and ``spill_credit_ready`` is
 high. Requests in flight can therefore never overdraw the HBM write queue. The
-debit takes effect at once, so the next request to the slice sees it. A refund
-reaches the counts one cycle after the decision's return is captured, and a
-credit pulse two cycles after it is sampled at the pin. The HBM write queue of a
-channel must not exceed 65,535 cells.
+permission of an enqueue whose decision leaves in cycle D is formed from the
+counts in cycle D - 8 and debits them at the end of that cycle, so the next
+request to the slice sees the debit. A refund is in the counts from the edge
+that ends cycle D, and a pulse sampled at edge p from edge p + 2. A new
+``BUCKET_DEPTH`` caps the counts from the edge that ends the write's ``reg_ack``
+cycle, and a new ``BUCKET_RATE`` refills from the edge after it. The HBM write
+queue of a channel must not exceed 65,535 cells.
 
 ``spill_credit_ready`` is low during reset and initialization and high after.
 The HBM side drops its own credit state while it is low, and when it rises
@@ -425,7 +436,7 @@ ignored. Registers of a class of
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - ``NUM_CLASSES << 8`` (0x400 with 4 classes)
      - [0] initialization done; [11:8] ``NUM_CLASSES``
    * - 0x00C
      - ``ECC_INJECT``
@@ -472,9 +483,10 @@ ignored. Registers of a class of
      - ``CFG_COMMAND``
      - RW
      - 0
-     - Write 1: read the row into the data registers. Write 2: write the data
-       registers to the row. Other values do nothing. Reads [8] last write
-       rejected, other bits 0
+     - Write 1 (the whole 32-bit value): read the row into the data
+       registers. Write 2: write the data registers to the row. Any other
+       value does nothing, also one whose low bits are 1 or 2. Reads [8]
+       last write rejected, other bits 0
    * - 0x030
      - ``SHARED_LIMIT``
      - RW
@@ -531,10 +543,10 @@ ignored. Registers of a class of
      - 0
      - [15:0] ``CREDITS``
 
-A read of a counter, pool count, ``TIME`` or ``HBM_CREDITS`` includes every event
-of a decision that left 16 or more cycles before the access started (32 for
-dequeues accepted before it) and may include events up to 8 cycles after
-``reg_ack``. An enqueue accepted within 16 cycles after the ``reg_ack`` of a
+A read of a counter, pool count, ``TIME``, ``BUCKET_TOKENS`` or ``HBM_CREDITS``
+includes every event of a decision that left 16 or more cycles before the
+access started (32 for dequeues accepted before it) and may include events up
+to 8 cycles after ``reg_ack``. An enqueue accepted within 16 cycles after the ``reg_ack`` of a
 write to ``SHARED_LIMIT``, ``CLASS_LIMIT`` or ``CLASS_AGE_EXP`` may see the old or
 the new value. After a write to ``TICK_SHIFT`` the phase of the next tick is
 free.
@@ -544,11 +556,15 @@ take the written value, so software clears them with a write of 0 and needs no
 reset. A count that would pass 0xFFFFFFFF, also by up to four events of one
 cycle, stays at 0xFFFFFFFF until it is written or reset. Inside the unit a write
 takes effect at the clock edge that ends the ``reg_ack`` cycle, and it wins over
-the events counted at that edge, which are lost. At the ports this gives a
-window: an event of an operation accepted 32 or more cycles before the access
-starts is overwritten, one of an operation accepted more than 8 cycles after
-``reg_ack`` is counted on top of the written value, and one in between may be
-either. A write is taken on an idle, parked unit as on a busy one. Reset clears
+the events counted at that edge, which are lost. An ECC event of an enqueue
+whose decision leaves in or before the ``reg_ack`` cycle is overwritten, and one
+whose decision leaves later is counted on top of the written value. An ECC event
+of a sweep read counts as a decision in the first cycle in which ``dec_time``
+shows its slot's tick, and a slice cycle in which both lanes read damaged
+records gives one event, at its enqueue's decision. An event of a dequeue
+accepted 32 or more cycles before the access starts is overwritten, one of a
+dequeue accepted more than 8 cycles after ``reg_ack`` is counted on top of the
+written value, and one in between may be either. A write is taken on an idle, parked unit as on a busy one. Reset clears
 the counters, also in the cycle of a write. Release 1.1 and earlier have these
 three counters read-only and wrapping, and ignore writes to them. From release
 1.2 they are as above. The class counters are read-only and wrap in every

@@ -847,7 +847,8 @@ the threshold unit computes::
 
     T = min(4095, F >> (E + 1))
 
-so ``16 * T`` is ``F * 2**(3 - E)`` truncated toward zero to a multiple of 16.
+so below the cap of 4095, ``16 * T`` is ``F * 2**(3 - E)`` truncated toward zero
+to a multiple of 16.
 The scale runs from 8 (``E`` = 0) through 1 (``E`` = 3) to 1/4096 (``E`` = 15)
 of the free space, and the datapath is a 20-bit shifter and a 12-bit saturation
 in cycle 3.
@@ -867,16 +868,28 @@ the 16-bit on-chip occupancy from wrapping.
 Pool reserve
 ------------
 
-A decision is made in slice cycle 7. Its delta enters the top in cycle 9,
-reaches the pool counters in cycle 10 and the registered free space in cycle
-11, and a threshold reads that in its own cycle 3. An enqueue therefore does not
-see the decisions of the enqueues issued to any slice in about the eight cycles
-before it, and we allow ten to cover a second adder stage. Each slice issues one
-enqueue a cycle, of up to 63 cells, so up to 4 x 10 x 63 = 2,520 cells can be
-admitted beyond the free space. The bound holds for the shared pool and
-for each class, because a class never holds cells that its own limit did not
-admit. Software keeps 2,520 cells in reserve below the real buffer size when it
-sets ``SHARED_LIMIT`` and ``CLASS_LIMIT``. Dequeue deltas that arrive late only
+We count the lag from a decision that leaves on ``dec_*`` in cycle D, its own
+cycle 11 in the pipeline table:
+
+* Return capture: its return enters the top registers at the end of cycle 9.
+* Deltas: the pool deltas are registered at the end of cycle 10, beside the
+  ``dec_*`` registers.
+* Used count and room: both are registered at the end of cycle D.
+* Free space: the smaller of class and shared room is registered at the end
+  of cycle D + 1, so the free space holds the decision from cycle D + 2.
+* Cycle 2 of the threshold: an enqueue selects its class's free space in its
+  own cycle 2, which is 9 cycles before its decision leaves.
+
+An enqueue whose decision leaves in cycle D' therefore sees every decision
+with D + 2 <= D' - 9, that is, every decision that left 11 or more cycles
+before its own. The decisions of the 11 cycles up to and including its own are
+unseen, in all four slices. Each slice decides one enqueue a cycle, of up to 63
+cells, and admission does not stop well before the free space runs out: with
+exponent 0 a 63-cell packet is still stored with 8 cells free. Up to
+4 x 11 x 63 = 2,772 cells can therefore be admitted beyond the free space. The
+bound holds for the shared pool and for each class, because a class never holds
+cells that its own limit did not admit. Software keeps 2,772 cells in reserve
+below the real buffer size when it sets ``SHARED_LIMIT`` and ``CLASS_LIMIT``. Dequeue deltas that arrive late only
 make the free space look smaller, so they need no reserve.
 
 HBM buckets
@@ -891,9 +904,9 @@ Its units and widths work out as follows.
 * Permission needs ``TOKENS`` > 0, and a slice issues one enqueue a cycle, so
   ``TOKENS`` falls at most to 1 - 256 x 63 = -16,127 before refills and refunds
   raise it.
-* The cap ``256 * DEPTH`` must fit the 24-bit signed count, whose largest value
-  is 8,388,607. That holds for ``BUCKET_DEPTH`` up to 32,767 cells, which
-  software must not exceed.
+* The cap ``256 * DEPTH`` fits the 24-bit signed count, whose largest value
+  is 8,388,607, for ``BUCKET_DEPTH`` up to 32,767 cells. Above that the
+  ``2**23 - 1`` term caps the count.
 * Permission needs ``CREDITS`` of at least the length, so the count never goes
   below zero and spilled cells never exceed the credits returned. A permission
   given in cycle 3 is refunded about seven cycles later if the packet is not
@@ -933,7 +946,7 @@ review*.
   configured one, and the record adopts the configured class once its on-chip
   occupancy is zero. Before this, the threshold was formed from the new class's
   free space while the slice still charged the old class, which could exceed its
-  limit by far more than the 2,520-cell reserve.
+  limit by far more than the 2,772-cell reserve.
 
 RTL freeze
 ----------

@@ -109,11 +109,6 @@ Open, and listed:
   corrected TT view therefore gives a latest clock pin of 376.4 ps against
   388.4 ps flat. Flat timing, which reads the slice netlist, closes; the fix
   changes the frozen slice views.
-- The interface specification's write window leaves three cases open, which
-  the bench avoids: an ECC event of an age-sweep read has no accepted
-  operation; the window counts from acceptance while the read window of
-  enqueues counts from the decision, with no stated bound between them; and
-  one slice cycle in which both lanes read damaged records is one event.
 - The bank-read mutant of the slice (DR-27) cannot be seen at the ports.
   With other random draws of mutants than sign-off's (seeds 2 to 5), the
   bench catches 20 to 26 of 30; the survivors of those draws lie outside the
