@@ -339,7 +339,10 @@ more cycles before the enqueue's own decision, and of no later one, and of every
 dequeue accepted at least 32 cycles before the enqueue was accepted. Up to
 4 x 11 x 63 = 2,772 cells can therefore be admitted beyond the free space,
 which software must keep in reserve below the real buffer size when it sets
-the limits.
+the limits. The pool counts are 20 bits wide, so a limit must not exceed
+0xFF000, the reset value, which keeps a count with the reserve above its limit
+below 2**20. With a larger limit a count can wrap, and the pool then admits
+as if it were nearly empty.
 
 HBM buckets
 -----------
@@ -490,8 +493,8 @@ ignored. Registers of a class of
    * - 0x030
      - ``SHARED_LIMIT``
      - RW
-     - 0xFFFFF
-     - [19:0] shared pool size in cells
+     - 0xFF000
+     - [19:0] shared pool size in cells, at most 0xFF000
    * - 0x034
      - ``SHARED_USED``
      - RO
@@ -500,8 +503,8 @@ ignored. Registers of a class of
    * - 0x100 + 16c
      - ``CLASS_LIMIT[c]``
      - RW
-     - 0xFFFFF
-     - [19:0] class pool size
+     - 0xFF000
+     - [19:0] class pool size, at most 0xFF000
    * - 0x104 + 16c
      - ``CLASS_USED[c]``
      - RO

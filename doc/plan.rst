@@ -842,7 +842,7 @@ Threshold arithmetic
 --------------------
 
 The rule is specified in *Niesen-BAC interface*, section Threshold. With ``F``
-the free space (at most ``2**20 - 1`` cells) and ``E`` the threshold exponent,
+the free space (at most 0xFF000 cells, the largest legal limit) and ``E`` the threshold exponent,
 the threshold unit computes::
 
     T = min(4095, F >> (E + 1))
@@ -889,8 +889,14 @@ exponent 0 a 63-cell packet is still stored with 8 cells free. Up to
 4 x 11 x 63 = 2,772 cells can therefore be admitted beyond the free space. The
 bound holds for the shared pool and for each class, because a class never holds
 cells that its own limit did not admit. Software keeps 2,772 cells in reserve
-below the real buffer size when it sets ``SHARED_LIMIT`` and ``CLASS_LIMIT``. Dequeue deltas that arrive late only
-make the free space look smaller, so they need no reserve.
+below the real buffer size when it sets ``SHARED_LIMIT`` and ``CLASS_LIMIT``.
+Dequeue deltas that arrive late only make the free space look smaller, so they
+need no reserve.
+
+The used counts are 20 bits wide. A count can stand up to the reserve above
+its limit, so the limits are bounded to 0xFF000 (1,044,480 cells), and they
+reset to that value. The largest count, 1,044,480 + 2,772 = 1,047,252 cells,
+stays 1,324 cells below ``2**20``, so no count wraps at any legal limit.
 
 HBM buckets
 -----------
@@ -961,8 +967,9 @@ Error counter ECO
 -----------------
 
 Release 1.2 makes ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS``
-writable and saturating (*Niesen-BAC interface*, section Register port) as an
-ECO on release 1.1's routed top. The frozen RTL, bench, constraints and flow
+writable and saturating (*Niesen-BAC interface*, section Register port), and
+repairs the reset entry and the pool limits, as one ECO on release 1.1's
+routed top. The frozen RTL, bench, constraints and flow
 scripts stay as they are, and ``make`` rebuilds the frozen top from them. The
 RTL and bench changes are the patches in ``eco/``, which ``make eco-sources``
 applies to a copy. The slice, the top's ports and its clock tree do not change.
@@ -994,15 +1001,33 @@ the adders as they are:
   has its write NAND, the carry logic and the ``take`` NAND, and one BUFx8
   each for its write and ``take`` nets, which reach all 32 bits.
 
-That makes 96 + 32 + 7 + 3 x 16 = 183 cells, and none is removed. The nets
-whose pins change are the 96 cut ``D`` nets and the 96 new ones, 32 inverted
-and 32 true write data nets, the 13 flop outputs of the decode (ten address
-bits, ``reg_ack``, ``write_q`` and the core reset), 7 decode nets, and for
-each counter 16 nets of its own cells, its 32 flop outputs, its 3 event
-outputs and its copy of the core reset, about 430 in all. The frozen top's
-ECO rounds cleared 25 to 28 neighbouring nets for each new or moved cell
-(2,356 for 93 cells and 772 for 28 in run top_14), so the 183 cells can
-clear about 5,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
+That makes 96 + 32 + 7 + 3 x 16 = 183 cells for the counters. The two
+repairs add these:
+
+* Reset entry. ``dec_valid``, ``spill_valid`` and ``reg_ack`` clear on the
+  ``rst_n`` pin, but their flops run on the return and register gates, whose
+  registered enables open in reset only one edge after the pin. Each of the
+  two gates' ``ENA`` now takes an OR2 of its registered enable and the pin,
+  inverted from the ``rst_n`` copy nearest the gate, so that a gate closed at
+  power-up or after scan shift passes the entry edge: 4 cells. The pin then
+  reaches the two ``ENA`` pins within its input budget of 444 ps.
+* Pool limits. Bits 11:0 of the shared limit and the four class limits reset
+  to 0 instead of 1 (0xFF000, section Pool reserve). Each of these 60 flops'
+  ``D`` passes through an AND2 with the core reset, active low from one
+  inverter per limit: 65 cells.
+
+That makes 183 + 4 + 65 = 252 cells, and none is removed. The nets whose pins
+change are, for the counters, the 96 cut ``D`` nets and the 96 new ones, 32
+inverted and 32 true write data nets, the 13 flop outputs of the decode (ten
+address bits, ``reg_ack``, ``write_q`` and the core reset), 7 decode nets,
+and for each counter 16 nets of its own cells, its 32 flop outputs, its 3
+event outputs and its copy of the core reset, about 430. The repairs add the
+60 cut ``D`` nets and 60 new ones, 5 inverter outputs and the reset copies
+that feed them, and for each gate its registered enable, its new enable, its
+inverter output and its ``rst_n`` copy, about 140 more. The frozen top's ECO
+rounds cleared 25 to 28 neighbouring nets for each new or moved cell (2,356
+for 93 cells and 772 for 28 in run top_14), so the 252 cells can clear about
+7,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
 
 .. list-table::
    :header-rows: 1
@@ -1011,8 +1036,8 @@ clear about 5,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
      - Goal
      - Reason
    * - ``cells_added``
-     - 230 or fewer
-     - 183 cells of the change, and a quarter as many again for repair
+     - 315 or fewer
+     - 252 cells of the change, and a quarter as many again for repair
    * - ``cells_removed``
      - 0
      - the change only adds cells
@@ -1020,8 +1045,8 @@ clear about 5,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
      - 0
      - every start cell is locked while the new cells are placed
    * - ``nets_rerouted``
-     - 5,600 or fewer
-     - 430 nets of the change and about 28 neighbours for each new cell
+     - 7,700 or fewer
+     - 570 nets of the change and about 28 neighbours for each new cell
 
 Repair after the edit adds buffers and sizes only the change's own cells,
 and swaps start cells only to their Vt twins, which keep their footprint. The

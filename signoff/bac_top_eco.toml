@@ -18,11 +18,11 @@ gds = "build/bac_top_eco/6_final.gds"
 [frozen]
 start = "build/bac_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the error counter change is an ECO on the routed top, release 1.1"
+reason = "the error counter change and the reset entry and pool limit repairs are one ECO on the routed top, release 1.1"
 
 [[goal]]
 figure = "cells_added"
-max = 230
+max = 315
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5600
+max = 7700
 
 [[mode]]
 name = "func"

@@ -227,6 +227,57 @@ foreach {label register events select} $counters {
     $data_pin connect $next
   }
 }
+
+# RESET ENTRY
+# The return and register gates also open while the rst_n pin is low, so
+# that the flops behind them clear at the entry edge even when the gate was
+# closed at power-up or after scan shift. The pin is taken active high from
+# an inverter of the copy nearest each gate.
+set pin_reset [[$block findBTerm rst_n] getNet]
+foreach {label gate} {return u_return_gate.u_icg register u_register_gate.u_icg} {
+  set icg [$block findInst $gate]
+  if {$icg eq "NULL"} {
+    error "edit: no clock gate $gate"
+  }
+  set enable_pin [$icg findITerm ENA]
+  set registered [$enable_pin getNet]
+  lassign [$icg getLocation] gate_x gate_y
+  set reset_high [add_net eco_${label}_gate_reset]
+  add_cell INVx1_ASAP7_75t_L eco_${label}_gate_reset_inv \
+    [list A [nearest_copy $pin_reset $gate_x $gate_y] Y $reset_high]
+  set open [add_net eco_${label}_gate_enable]
+  $enable_pin disconnect
+  add_cell OR2x2_ASAP7_75t_L eco_${label}_gate_enable_or [list A $registered B $reset_high Y $open]
+  $enable_pin connect $open
+}
+
+# LIMIT RESET
+# Bits 11:0 of every pool limit reset to 0 instead of 1 (0xFF000). Each
+# flop's next value, as synthesized, passes through an AND with the core
+# reset, active low from an inverter of the reset flop's copy nearest to the
+# limit.
+set limits [list shared u_registers.shared_limit 0]
+for {set class_index 0} {$class_index < 4} {incr class_index} {
+  lappend limits class_$class_index u_registers.class_limit [expr {20 * $class_index}]
+}
+foreach {label register offset} $limits {
+  set bits {}
+  for {set bit 0} {$bit < 12} {incr bit} {
+    lappend bits [flop "$register\[[expr {$offset + $bit}]\]"]
+  }
+  lassign [centre $bits] limit_x limit_y
+  set running [add_net eco_${label}_limit_running]
+  add_cell INVx2_ASAP7_75t_L eco_${label}_limit_running_inv \
+    [list A [nearest_copy $reset_source $limit_x $limit_y] Y $running]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    set data_pin [[lindex $bits $bit] findITerm D]
+    set next [$data_pin getNet]
+    set cleared [add_net eco_${label}_limit_next_$bit]
+    $data_pin disconnect
+    add_cell AND2x2_ASAP7_75t_L eco_${label}_limit_next_${bit}_and [list A $next B $running Y $cleared]
+    $data_pin connect $cleared
+  }
+}
 puts "edit: [llength $added] cells added"
 
 # PLACEMENT
