@@ -74,7 +74,7 @@ grep -E "^(PASS|FAIL|UNKNOWN|case:|views:|[0-9]+ passed)" $(1) || tail -n 20 $(1
 endef
 
 CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power check-outline \
-  check-four-state check-scan-shift check-clock-slew check-slice-budgets
+  check-four-state check-reset-entry check-scan-shift check-clock-slew check-slice-budgets
 
 .PHONY: checks check-views $(CHECK_TARGETS) $(CHECK_TARGETS:%=check-run-%)
 
@@ -204,6 +204,27 @@ check-four-state: eco-sources
 	  sh -c 'iverilog -g2012 -o $(CHECK_FOUR_STATE)/eco_rtl.vvp -s four_state_tb $(ECO_RTL) $(CHECK_FOUR_STATE_SOURCES) && \
 	    vvp -n $(CHECK_FOUR_STATE)/eco_rtl.vvp > $(CHECK_FOUR_STATE)/eco_rtl.out; \
 	    cat $(CHECK_FOUR_STATE)/eco_rtl.out; grep -q "^PASS four_state" $(CHECK_FOUR_STATE)/eco_rtl.out') ) || failed=1; \
+	exit $$failed
+
+# RESET ENTRY
+# Icarus on the RTL from a power-up or scan state: every clock gate enable
+# flop closed and the decision, spill and acknowledge flops set, the rest
+# unknown. The bad case is the frozen RTL, in which the closed return and
+# register gates keep those flops from clearing at the entry edge.
+CHECK_RESET_ENTRY := $(CHECKS_BUILD)/reset_entry
+CHECK_RESET_ENTRY_SOURCES := $(CHECK_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  scripts/checks/reset_entry_tb.sv
+check-reset-entry: eco-sources
+	@mkdir -p $(CHECK_RESET_ENTRY); \
+	failed=0; \
+	( $(call expect_failure,$(CHECK_RESET_ENTRY)/frozen_rtl.log,^FAIL reset_entry: dec_valid is 1111 in cycle 2 ,\
+	  sh -c 'iverilog -g2012 -o $(CHECK_RESET_ENTRY)/frozen_rtl.vvp -s reset_entry_tb $(TOP_RTL) $(CHECK_RESET_ENTRY_SOURCES) && \
+	    vvp -n $(CHECK_RESET_ENTRY)/frozen_rtl.vvp > $(CHECK_RESET_ENTRY)/frozen_rtl.out; \
+	    cat $(CHECK_RESET_ENTRY)/frozen_rtl.out; grep -q "^PASS reset_entry" $(CHECK_RESET_ENTRY)/frozen_rtl.out') ) || failed=1; \
+	( $(call run_check,$(CHECK_RESET_ENTRY)/eco_rtl.log,\
+	  sh -c 'iverilog -g2012 -o $(CHECK_RESET_ENTRY)/eco_rtl.vvp -s reset_entry_tb $(ECO_RTL) $(CHECK_RESET_ENTRY_SOURCES) && \
+	    vvp -n $(CHECK_RESET_ENTRY)/eco_rtl.vvp > $(CHECK_RESET_ENTRY)/eco_rtl.out; \
+	    cat $(CHECK_RESET_ENTRY)/eco_rtl.out; grep -q "^PASS reset_entry" $(CHECK_RESET_ENTRY)/eco_rtl.out') ) || failed=1; \
 	exit $$failed
 
 # SCAN SHIFT
