@@ -63,7 +63,7 @@
       "+test=spill",
       "+test=registers",
       "+test=ecc",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=age",
       "+test=order",
       "+test=random +seed=3",

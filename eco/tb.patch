@@ -1,14 +1,16 @@
 --- a/tb/bac_model_pkg.sv
 +++ b/tb/bac_model_pkg.sv
-@@ -11,6 +11,7 @@
+@@ -11,6 +11,9 @@
    localparam int ORDER_WINDOW    = 16;
    localparam int AGE_SATURATION  = 32768;
    localparam int HBM_MAX         = 1048575;
 +  localparam longint COUNT_MAX   = 64'hFFFF_FFFF;
++  localparam int LIMIT_MAX       = 'hFF000;   // largest legal pool limit, and its reset value
++  localparam int LIMIT_OVERSHOOT = 4 * 11 * 63;   // cells admitted within the pool counters' lag
    localparam longint NEVER       = 64'sh3fff_ffff_ffff_ffff;
  
    // ACTIONS
-@@ -82,6 +83,11 @@
+@@ -82,6 +85,11 @@
    localparam int KEY_ECC_CORRECTED    = 49;
    localparam int KEY_ECC_UNCORRECTABLE = 50;
  
@@ -20,7 +22,7 @@
    // TYPES
    typedef struct {
      int     onchip;
-@@ -97,6 +103,7 @@
+@@ -97,6 +105,7 @@
      longint amount;
      longint t;
      bit     from_dequeue;
@@ -28,7 +30,7 @@
    } entry_t;
  
    typedef struct {
-@@ -120,6 +127,16 @@
+@@ -120,6 +129,16 @@
      longint value;
    } change_t;
  
@@ -45,7 +47,7 @@
    // AGE AND HEAD TIME
    function automatic int age_of(longint now, longint head);
      longint age;
-@@ -145,7 +162,7 @@
+@@ -145,7 +164,7 @@
    endfunction
  
    function automatic bit same_entry(entry_t a, entry_t b);
@@ -54,7 +56,7 @@
    endfunction
  
    function automatic string show_record(record_t r);
-@@ -271,6 +288,7 @@
+@@ -271,6 +290,7 @@
      longint    ledger_base[64];
      longint    ledger_slack[64];   // effects lost where two readings with different counts were merged
      entry_t    ledger[$];
@@ -62,7 +64,19 @@
  
      // TIME
      longint    cycle;
-@@ -353,6 +371,10 @@
+@@ -314,9 +334,9 @@
+ 
+     function new();
+       num_classes = 0;
+-      shared_limit = new(64'hFFFFF);
++      shared_limit = new(LIMIT_MAX);
+       for (int c = 0; c < MAX_CLASSES; c++) begin
+-        class_limit[c] = new(64'hFFFFF);
++        class_limit[c] = new(LIMIT_MAX);
+         class_age[c] = new(15);
+       end
+       for (int k = 0; k < NUM_SLICES; k++) begin
+@@ -353,6 +373,10 @@
        ledger.delete();
        ledger_base = '{default: 0};
        ledger_slack = '{default: 0};
@@ -73,7 +87,7 @@
        for (int r = 0; r < RING; r++)
          dec_times[r] = 0;
        for (int k = 0; k < NUM_SLICES; k++) begin
-@@ -426,14 +448,40 @@
+@@ -426,14 +450,40 @@
          ledger.push_back(entry);
      endfunction
  
@@ -118,7 +132,7 @@
        end
        ledger = kept;
      endfunction
-@@ -494,6 +542,44 @@
+@@ -494,6 +544,44 @@
        end
      endfunction
  
@@ -163,7 +177,7 @@
      // CONFIGURATION ENTRIES
      function void entry_candidates(int queue, longint accepted, longint decided, ref int entries[$]);
        int word;
-@@ -572,13 +658,14 @@
+@@ -572,13 +660,14 @@
  
      // RECORD READ
      // A record stored with an injected error is repaired or damaged at its next read.
@@ -180,7 +194,7 @@
        effect.amount = 1;
        if (corruption[queue] == 3) begin
          h.record.onchip = h.record.onchip ^ 3;
-@@ -594,7 +681,7 @@
+@@ -594,7 +683,7 @@
      function void apply_dequeue(int queue, hypothesis h, dequeue_t d);
        int applied;
        entry_t effect;
@@ -189,7 +203,7 @@
        if (d.source) begin
          applied = (d.length < h.record.hbm) ? d.length : h.record.hbm;
          h.record.hbm -= applied;
-@@ -609,6 +696,7 @@
+@@ -609,6 +698,7 @@
          h.record.spill = 0;
        effect.t = d.t;
        effect.from_dequeue = 1;
@@ -197,7 +211,7 @@
        if (!d.source && applied > 0) begin
          effect.key = h.record.class_id;
          effect.amount = -applied;
-@@ -894,7 +982,7 @@
+@@ -894,7 +984,7 @@
            for (int j = prior.taken; j < take; j++)
              apply_dequeue(queue, prior, dequeues[queue][j]);
            prior.taken = take;
@@ -206,7 +220,7 @@
            foreach (entries[e]) begin
              int class_id;
              int exponent;
-@@ -919,6 +1007,7 @@
+@@ -919,6 +1009,7 @@
                  next.record = after[action];
                  effect.t = t;
                  effect.from_dequeue = 0;
@@ -214,7 +228,7 @@
                  if (action == ONCHIP) begin
                    effect.key = after[action].class_id;
                    effect.amount = request.length;
-@@ -985,6 +1074,7 @@
+@@ -985,6 +1076,7 @@
        effect.amount = 1;
        effect.t = t;
        effect.from_dequeue = 0;
@@ -222,7 +236,7 @@
        book(effect);
      endfunction
  
-@@ -1042,13 +1132,13 @@
+@@ -1042,13 +1134,13 @@
          high = dec_time_at(ack) + 16;
        end
        else if (a == ADDR_ECC_CORRECTED) begin
@@ -239,7 +253,7 @@
        end
        else if (a == ADDR_CFG_INDEX) begin
          low = cfg_index & 'h1FF;
-@@ -1138,6 +1228,28 @@
+@@ -1138,6 +1230,28 @@
        return 1;
      endfunction
  
@@ -268,7 +282,7 @@
      // Register writes take effect in the model at their acknowledgement.
      function string complete_write(int addr, longint data, longint start, longint ack);
        int a;
-@@ -1153,6 +1265,8 @@
+@@ -1153,6 +1267,8 @@
          return $sformatf("write to 0x%03h before STATUS gave the class count", a);
        if (a == ADDR_CONTROL)
          control = data & 'h10F;
@@ -287,7 +301,15 @@
  
    // egress store
    packet_t   stored[NUM_QUEUES][$];
-@@ -320,7 +321,7 @@
+@@ -193,6 +194,7 @@
+   longint    count_decisions;
+   longint    count_dequeues;
+   longint    count_enqueues;
++  longint    onchip_cells;
+   int        latency_low;
+   int        latency_high;
+   int        timed_count;
+@@ -320,7 +322,7 @@
    function automatic bit random_queue(output int queue);
      for (int attempt = 0; attempt < 8; attempt++) begin
        queue = pick(random_first, random_last);
@@ -296,7 +318,16 @@
          continue;
        if (chance(race_percent))
          return 1;
-@@ -1158,6 +1159,7 @@
+@@ -520,6 +522,8 @@
+           slot_delays++;
+         check(cycle - accepted == expected, $sformatf("uncontended decision for queue %0d on lane %0d took %0d cycles, not %0d", queue, i, cycle - accepted, expected));
+       end
++      if (action == ONCHIP)
++        onchip_cells += length;
+       if (action == ONCHIP || action == SPILL) begin
+         packet.length = length;
+         packet.source = (action == SPILL);
+@@ -1158,6 +1162,7 @@
        last_action[q] = -1;
        last_depth[q] = -1;
        decided[q] = 0;
@@ -304,7 +335,15 @@
      end
      stocked.delete();
      egress_takes = 1;
-@@ -1220,7 +1222,12 @@
+@@ -1175,6 +1180,7 @@
+     count_decisions = 0;
+     count_dequeues = 0;
+     count_enqueues = 0;
++    onchip_cells = 0;
+     latency_low = 1000;
+     latency_high = 0;
+     timed_count = 0;
+@@ -1220,7 +1226,12 @@
        "hammer":    test_hammer();
        "pools":     test_pools();
        "spill":     test_spill();
@@ -320,7 +359,118 @@
        "age":       test_age();
 --- a/tb/bac_top_tests.svh
 +++ b/tb/bac_top_tests.svh
-@@ -818,6 +818,11 @@
+@@ -402,6 +402,8 @@
+   task automatic test_pools();
+     int exponents[8];
+     int queue;
++    longint cells_before;
++    longint cells;
+     int top_class;
+     record_t r;
+     int prior;
+@@ -419,7 +421,7 @@
+       exponent = exponents[n % 8];
+       queue = queue_in(n % 4, n % 8, 10 + n);
+       if (exponent >= 8)
+-        threshold_walk(queue, n % model.num_classes, exponent, 'hFFFFF - pick(0, 'h3FFFF) * ((n / 8) % 2), 'hFFFFF - pick(0, 'h3FFFF) * (n % 2));
++        threshold_walk(queue, n % model.num_classes, exponent, LIMIT_MAX - pick(0, 'h3FFFF) * ((n / 8) % 2), LIMIT_MAX - pick(0, 'h3FFFF) * (n % 2));
+       else if ((n / 8) % 2)
+         threshold_walk(queue, n % model.num_classes, exponent, pick(900, 6000), pick(100, 900));
+       else
+@@ -430,7 +432,7 @@
+     for (int n = 0; n < 16; n++) begin
+       longint larger;
+       longint smaller;
+-      larger = 'hFFFFF - pick(0, 'h1FFFF);
++      larger = LIMIT_MAX - pick(0, 'h1FFFF);
+       smaller = larger - pick(1, 'h3FFFF);
+       queue = queue_in(n % 4, (n + 3) % 8, 40 + n);
+       if (n % 2)
+@@ -438,9 +440,9 @@
+       else
+         threshold_walk(queue, n % model.num_classes, 12 + n % 4, smaller, larger, 15);
+     end
+-    write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++    write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+     for (int c = 0; c < model.num_classes; c++)
+-      write_register(class_limit_addr(c), 'hFFFFF);
++      write_register(class_limit_addr(c), LIMIT_MAX);
+     quiet(40);
+     expect_pools_empty("after the threshold walks");
+ 
+@@ -483,9 +485,9 @@
+     read_statistics();
+ 
+     // CLASS ADOPTION OF ONE QUEUE
+-    write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++    write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+     for (int c = 0; c < model.num_classes; c++)
+-      write_register(class_limit_addr(c), 'hFFFFF);
++      write_register(class_limit_addr(c), LIMIT_MAX);
+     queue = 200;
+     set_entry(queue, 1, 0);
+     quiet(24);
+@@ -530,6 +532,32 @@
+     end
+     enqueue_now(0, 56, 5, ONCHIP, "entry written after a rejection");
+     expect_register(class_used_addr(top_class), 5, "class of the new entry");
++
++    // POOLS FILLED TO THE RESET LIMITS
++    // Every entry is at class 0 and exponent 0, and lane i offers a 63-cell packet to a queue of slice i
++    // in every cycle, with no dequeues. The cells admitted pass the limit only by the counters' lag, so
++    // every count stays below 2^20 and reads back whole, and a 1-cell packet then finds no room.
++    reset_unit(16);
++    wait_initialized();
++    egress_takes = 0;
++    cells_before = onchip_cells;
++    for (int n = 0; n < 9000; n++) begin
++      for (int i = 0; i < 4; i++)
++        if (enq_plan[i].size() == 0)
++          enqueue(i, queue_in(i, 0, 0) | pick(0, 511), 63);
++      @(posedge clk);
++    end
++    quiet(100);
++    cells = onchip_cells - cells_before;
++    $display("pools: %0d cells stored on chip against limits of %0d", cells, LIMIT_MAX);
++    expect_register(ADDR_SHARED_USED, cells, "SHARED_USED after filling the pools");
++    expect_register(class_used_addr(0), cells, "CLASS_USED[0] after filling the pools");
++    check(cells >= LIMIT_MAX - 16 * 63, $sformatf("the pools stopped %0d cells short of the limit of %0d", LIMIT_MAX - cells, LIMIT_MAX));
++    check(cells <= LIMIT_MAX + LIMIT_OVERSHOOT, $sformatf("%0d cells stored on chip, %0d over the limit of %0d, more than the %0d of the counters' lag",
++                                                        cells, cells - LIMIT_MAX, LIMIT_MAX, LIMIT_OVERSHOOT));
++    enqueue_now(0, 'hFE8, 1);
++    check(last_action['hFE8] != ONCHIP, $sformatf("1-cell packet to the empty queue 0xFE8 stored on chip with the pools full (action %0d, depth %0d)",
++                                                  last_action['hFE8], last_depth['hFE8]));
+   endtask
+ 
+   // SPILL STATE, BUCKETS AND CREDITS
+@@ -581,7 +609,7 @@
+       quiet(24);
+       enqueue_now(0, queue, 0, ONCHIP, "empty packet with no free space");
+       enqueue_now(0, queue, 20, SPILL, "no free space");
+-      write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++      write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+       quiet(24);
+       enqueue_now(1, queue, 10, SPILL, "spill state holds");
+       dequeue(2, queue, 20, 1);
+@@ -610,7 +638,7 @@
+         write_register(ADDR_SHARED_LIMIT, 0);
+         quiet(24);
+         enqueue_now(1, queue, 20, SPILL, "no free space");
+-        write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++        write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+         set_bucket(s, 0, 0);
+         quiet(24);
+         when = cycle + 2;
+@@ -811,13 +839,18 @@
+     read_register(ADDR_CFG_COMMAND, data);
+ 
+     // LIMITS BACK TO THEIR RESET VALUES
+-    write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++    write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+     for (int c = 0; c < model.num_classes; c++) begin
+-      write_register(class_limit_addr(c), 'hFFFFF);
++      write_register(class_limit_addr(c), LIMIT_MAX);
+       write_register(class_age_addr(c), 15);
      end
      for (int k = 0; k < 4; k++)
        set_bucket(k, 'h4000, 1024);
@@ -332,7 +482,7 @@
      quiet(24);
  
      // DEQUEUES LONGER THAN THE OCCUPANCY
-@@ -978,6 +983,289 @@
+@@ -978,13 +1011,298 @@
      $display("ecc: %0d corrected and %0d uncorrectable reads counted", corrected, uncorrectable);
    endtask
  
@@ -503,7 +653,7 @@
 +    for (int c = 0; c < 3; c++)
 +      expect_register(ERROR_COUNTERS[c], 0, "error counter after writes to the class counters");
 +    for (int c = 0; c < model.num_classes; c++)
-+      write_register(class_limit_addr(c), 'hFFFFF);
++      write_register(class_limit_addr(c), LIMIT_MAX);
 +    quiet(24);
 +
 +    // ONE EVENT AT A TIME UP TO THE LIMIT
@@ -621,4 +771,63 @@
 +
    // RESET
    // Every reset is at its minimum length, in mid-traffic, with an access on every port in the first cycle after it.
-   // Returns the register access, which starts in that cycle.
+-  // Returns the register access, which starts in that cycle.
+-  function automatic int reset_with_accesses();
++  // Returns the register access, which starts in that cycle. A reset from the first edge is driven at once.
++  function automatic int reset_with_accesses(bit from_first_edge = 0);
+     longint first_after;
+     reset_cycles_left = 16;
+-    first_after = cycle + 17;
++    if (from_first_edge)
++      drive_reset();
++    first_after = cycle + reset_cycles_left + 1;
+     for (int i = 0; i < 4; i++) begin
+       enqueue(i, pick(0, NUM_QUEUES - 1), pick(0, 63), first_after);
+       dequeue(i, pick(0, NUM_QUEUES - 1), pick(1, 63), pick(0, 1), HEAD_NOW, 0, first_after);
+@@ -997,11 +1315,13 @@
+     int id;
+     watchdog_limit = 30000;
+ 
+-    // FIRST CYCLE AFTER RESET
+-    // The HBM side has no free space yet, so any count comes from pulses sent while spill_credit_ready was low.
++    // RESET FROM THE FIRST EDGE AND THE FIRST CYCLE AFTER IT
++    // rst_n is low from the first edge, so the unit enters reset with its clock gates as they came up, and
++    // the outputs are judged from the cycle after that edge. The HBM side has no free space yet, so any
++    // count comes from pulses sent while spill_credit_ready was low.
+     for (int k = 0; k < 4; k++)
+       hbm_capacity[k] = 0;
+-    id = reset_with_accesses();
++    id = reset_with_accesses(1);
+     wait_register(id);
+     cycles(30);
+     hbm_noise = 0;
+@@ -1069,7 +1389,7 @@
+     reg_carry = 1;
+     for (int n = 0; n < 8; n++) begin
+       longint limit;
+-      limit = pick(1, 'hFFFFE);
++      limit = pick(1, LIMIT_MAX - 1);
+       case (n % 4)
+         0: id = post_register(1, ADDR_SHARED_LIMIT, limit);
+         1: id = post_register(0, ADDR_ID, 0);
+@@ -1485,7 +1805,7 @@
+     quiet(40);
+     enqueue_now(1, queue, 9, SPILL, "spill of a class 1 queue");
+     set_entry(queue, 3, 0);
+-    write_register(ADDR_SHARED_LIMIT, 'hFFFFF);
++    write_register(ADDR_SHARED_LIMIT, LIMIT_MAX);
+     quiet(24);
+     enqueue_now(2, queue, 3, SPILL, "spill state holds after the class change");
+     expect_register(class_spills_addr(3), 1, "spill charged to the adopted class");
+@@ -1507,9 +1827,9 @@
+       set_control(pick(0, 4), pick(0, 1));
+       for (int k = 0; k < 4; k++)
+         set_bucket(k, pick(0, 3) == 0 ? 0 : pick(64, 'h5000), pick(0, 2000));
+-      write_register(ADDR_SHARED_LIMIT, pick(0, 3) == 0 ? 'hFFFFF : pick(1000, 20000));
++      write_register(ADDR_SHARED_LIMIT, pick(0, 3) == 0 ? LIMIT_MAX : pick(1000, 20000));
+       for (int c = 0; c < model.num_classes; c++) begin
+-        write_register(class_limit_addr(c), pick(0, 1) ? 'hFFFFF : pick(500, 8000));
++        write_register(class_limit_addr(c), pick(0, 1) ? LIMIT_MAX : pick(500, 8000));
+         write_register(class_age_addr(c), pick(8, 15));
+       end
+       for (int n = 0; n < 8; n++) begin
