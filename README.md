@@ -177,9 +177,11 @@ builds every file that each sign-off configuration names before it runs
 proof on the frozen RTL and the error counters' same-cycle rule on the
 patched RTL, each after its bad case) and the view correction's small case,
 the four-state reset simulation with its fault case on the frozen and the
-patched RTL, the slice's flow through global placement, `signoff run --early`
-on both levels (the slice on its placed database, the top on its synthesized
-netlist), and the floorplan and scan conformance check with its fault case.
+patched RTL, the reset entry simulation from closed clock gates (the frozen
+RTL as its fault case, then the patched RTL), the slice's flow through
+global placement, `signoff run --early` on both levels (the slice on its
+placed database, the top on its synthesized netlist), and the floorplan and
+scan conformance check with its fault case.
 It ends with a line `N passed, N failed` and takes about 12 minutes.
 
 Other targets:
