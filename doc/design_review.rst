@@ -7,7 +7,7 @@ plan, with the fix now in the plan or in *Niesen-BAC interface*, and the
 testbench run or flow run that covers it. DR-15 to DR-20 were found later in
 the plan and are fixed in the interface specification. DR-21 to DR-24 were
 found in the runs of the top, DR-35 to DR-41 after release 1.0, and DR-42
-to DR-44 after release 1.1. EC-1 to EC-5 were found in the review of the
+to DR-47 after release 1.1. EC-1 to EC-5 were found in the review of the
 error counter ECO of release 1.2 (plan, section Error counter ECO).
 
 DR-25 to DR-34 are the mutants that survived the mutant check of ``signoff``
@@ -507,6 +507,48 @@ figures, and the records of those runs are in ``runs/``.
        33 ps on ``clk`` (201.4 and 210.2 ps written) and flat on run
        eco_02 (384.5 ps with the view's constraints, 388.4 ps with flat
        timing's). Open.
+   * - DR-45
+     - Power-up with the return and register gate enables at 0 and the
+       ``dec_valid``, ``spill_valid`` or ``reg_ack`` flops at 1, then
+       ``rst_n`` low from edge 1: the three outputs stay 1 in cycle 2 and
+       sometimes cycle 3. Their flops clear on the pin, but the gates open in
+       reset only through the registered ``open_all``, one edge after the
+       pin. A parent that samples them during reset sees decisions, spills
+       and an acknowledge that were never asked for.
+     - serious
+     - The return and register gates also open while ``rst_n`` is low (ECO
+       of release 1.2, plan, section Error counter ECO).
+     - ``make check-reset-entry`` (Icarus from that state; the frozen RTL
+       fails with ``dec_valid`` 1111 in cycle 2), and ``test=reset``, whose
+       first reset starts at edge 1 from a random start (Verilator seed 3,
+       at which the frozen RTL fails) and in gatesim from three more.
+   * - DR-46
+     - With the pool limits at their old reset value of 0xFFFFF and four
+       lanes of 63-cell packets at full rate, the shared count passes
+       ``2**20 - 1`` by the cells admitted within the counters' lag, wraps,
+       and admission resumes: 2,258,172 cells on chip with ``SHARED_USED``
+       at 161,020, and a 1-cell packet stored on chip.
+     - serious
+     - The limits are bounded to 0xFF000 and reset to it, so a count with
+       the 2,772-cell reserve above its limit stays below ``2**20`` (plan,
+       section Pool reserve). The ECO clears bits 11:0 of each limit in
+       reset.
+     - ``test=pools`` fills the pools at full rate from the reset limits,
+       and holds the count to the stored cells, within 2,772 above the
+       limit, and the 1-cell packet off chip. With the old reset value it
+       fails at the first decision past the new limit.
+   * - DR-47
+     - The top's shift SDC holds ``scan_enable`` at 1 at the port, and the
+       port drives the SE pin of all eight clock gates. OpenSTA passes no
+       clock through an ICG whose SE is held at 1, so shift reaches 993 of
+       the synthesized top's 3,447 register clock pins, and hold in shift
+       between gate branches and across the slice boundary goes unchecked at
+       sign-off, in the shift report and in the handed-off SDC.
+     - serious
+     - The shift SDC holds scan enable at the scan flops' SE pins and leaves
+       the gates' SE pins free. Release 1.1's file is kept for the frozen
+       top's hand-off view alone.
+     - ``make check-shift-clocks``, whose bad case is release 1.1's SDC.
    * - EC-1
      - A write of 0 to ``DEQ_ERRORS`` a few cycles around a short dequeue:
        the read window of the register port lets the read-back be 0 or 1
