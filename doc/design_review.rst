@@ -516,8 +516,8 @@ figures, and the records of those runs are in ``runs/``.
        pin. A parent that samples them during reset sees decisions, spills
        and an acknowledge that were never asked for.
      - serious
-     - The return and register gates also open while ``rst_n`` is low (ECO
-       of release 1.2, plan, section Error counter ECO).
+     - The nine flops run on the ungated clock (ECO of release 1.2, plan,
+       section Error counter ECO).
      - ``make check-reset-entry`` (Icarus from that state; the frozen RTL
        fails with ``dec_valid`` 1111 in cycle 2), and ``test=reset``, whose
        first reset starts at edge 1 from a random start (Verilator seed 3,

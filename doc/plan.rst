@@ -972,7 +972,7 @@ repairs the reset entry and the pool limits, as one ECO on release 1.1's
 routed top. The frozen RTL, bench, constraints and flow
 scripts stay as they are, and ``make`` rebuilds the frozen top from them. The
 RTL and bench changes are the patches in ``eco/``, which ``make eco-sources``
-applies to a copy. The slice, the top's ports and its clock tree do not change.
+applies to a copy. The slice, the top's ports and its clock tree cells do not change; nine sinks move from gated leaves to ungated ones.
 
 The counters stay on the pool clock. After a request is sampled at edge *s*,
 the register clock runs from *s* + 2, ``DECODE`` writes the other registers at
@@ -1005,29 +1005,30 @@ That makes 96 + 32 + 7 + 3 x 16 = 183 cells for the counters. The two
 repairs add these:
 
 * Reset entry. ``dec_valid``, ``spill_valid`` and ``reg_ack`` clear on the
-  ``rst_n`` pin, but their flops run on the return and register gates, whose
-  registered enables open in reset only one edge after the pin. Each of the
-  two gates' ``ENA`` now takes an OR2 of its registered enable and the pin,
-  inverted from the ``rst_n`` copy nearest the gate, so that a gate closed at
-  power-up or after scan shift passes the entry edge: 4 cells. The pin then
-  reaches the two ``ENA`` pins within its input budget of 444 ps.
+  ``rst_n`` pin, but their flops ran on the return and register gates, whose
+  registered enables open in reset only one edge after the pin. These nine
+  flops now run on the ungated clock, each moved to the ungated leaf whose
+  buffer is nearest to it (2 to 10 um away), and add no cell. Their inputs are
+  low whenever the gates are closed in operation. Opening the gates on the pin
+  instead does not meet timing: the gates sit at the root and latch their
+  enable about 25 ps after the source edge at SS, while ``rst_n`` may arrive
+  444 ps after the mean flop edge, about 950 ps.
 * Pool limits. Bits 11:0 of the shared limit and the four class limits reset
   to 0 instead of 1 (0xFF000, section Pool reserve). Each of these 60 flops'
   ``D`` passes through an AND2 with the core reset, active low from one
   inverter per limit: 65 cells.
 
-That makes 183 + 4 + 65 = 252 cells, and none is removed. The nets whose pins
+That makes 183 + 65 = 248 cells, and none is removed. The nets whose pins
 change are, for the counters, the 96 cut ``D`` nets and the 96 new ones, 32
 inverted and 32 true write data nets, the 13 flop outputs of the decode (ten
 address bits, ``reg_ack``, ``write_q`` and the core reset), 7 decode nets,
 and for each counter 16 nets of its own cells, its 32 flop outputs, its 3
 event outputs and its copy of the core reset, about 430. The repairs add the
 60 cut ``D`` nets and 60 new ones, 5 inverter outputs and the reset copies
-that feed them, and for each gate its registered enable, its new enable, its
-inverter output and its ``rst_n`` copy, about 140 more. The frozen top's ECO
-rounds cleared 25 to 28 neighbouring nets for each new or moved cell (2,356
-for 93 cells and 772 for 28 in run top_14), so the 252 cells can clear about
-7,100. The goals in ``signoff/bac_top_eco.toml`` are therefore:
+that feed them, and the gated and ungated clock leaves that lose or gain one
+of the nine flops, about 145 more. The frozen top's ECO rounds cleared 25 to
+28 neighbouring nets for each new or moved cell (2,356 for 93 cells and 772
+for 28 in run top_14), so the 248 cells can clear about 7,000. The goals in ``signoff/bac_top_eco.toml`` are therefore:
 
 .. list-table::
    :header-rows: 1
@@ -1036,8 +1037,8 @@ for 93 cells and 772 for 28 in run top_14), so the 252 cells can clear about
      - Goal
      - Reason
    * - ``cells_added``
-     - 315 or fewer
-     - 252 cells of the change, and a quarter as many again for repair
+     - 310 or fewer
+     - 248 cells of the change, and a quarter as many again for repair
    * - ``cells_removed``
      - 0
      - the change only adds cells
@@ -1045,8 +1046,8 @@ for 93 cells and 772 for 28 in run top_14), so the 252 cells can clear about
      - 0
      - every start cell is locked while the new cells are placed
    * - ``nets_rerouted``
-     - 7,700 or fewer
-     - 570 nets of the change and about 28 neighbours for each new cell
+     - 7,600 or fewer
+     - 575 nets of the change and about 28 neighbours for each new cell
 
 Repair after the edit adds buffers and sizes only the change's own cells,
 and swaps start cells only to their Vt twins, which keep their footprint. The

@@ -10,7 +10,15 @@ diff -ruN a/rtl/bac_top.sv b/rtl/bac_top.sv
    logic [3:0][23:0]             bucket_tokens;
    logic [3:0][15:0]             bucket_credits;
    logic [31:0]                  now;
-@@ -744,6 +746,8 @@
+@@ -673,6 +675,7 @@
+   // RETURN AND OUTPUTS
+   bac_top_return u_return (
+     .clk                        (return_clk),
++    .free_clk                   (clk),
+     .rst_n                      (core_rst_n),
+     .pin_rst_n                  (rst_n),
+     .rsp_enq_valid              (rsp_enq_valid),
+@@ -744,6 +747,8 @@
      .deq_short               (returned_deq_short),
      .ecc_corrected           (returned_ecc_corrected),
      .ecc_uncorrectable       (returned_ecc_uncorrectable),
@@ -19,7 +27,7 @@ diff -ruN a/rtl/bac_top.sv b/rtl/bac_top.sv
      .class_drops             (class_drops),
      .class_spills            (class_spills),
      .ecc_corrected_count     (ecc_corrected_count),
-@@ -805,7 +809,9 @@
+@@ -805,7 +810,9 @@
      .bucket_depth            (bucket_depth),
      .register_seen           (register_seen),
      .register_busy           (register_busy),
@@ -28,24 +36,6 @@ diff -ruN a/rtl/bac_top.sv b/rtl/bac_top.sv
 +    .error_count_write       (error_count_write),
 +    .error_count_data        (error_count_data)
    );
- 
- endmodule
-diff -ruN a/rtl/bac_top_clocking.sv b/rtl/bac_top_clocking.sv
---- a/rtl/bac_top_clocking.sv
-+++ b/rtl/bac_top_clocking.sv
-@@ -116,8 +116,12 @@
- 
-   assign slice_enable = slice_enable_q;
-   assign pipe_enable = pipe_enable_q;
--  assign return_enable = return_enable_q;
-   assign pool_enable = pool_enable_q;
--  assign register_enable = register_enable_q;
-+
-+  // The output valids and the acknowledge clear on the pin reset, so their
-+  // gates also open on the pin. A gate that is closed at power-up or after
-+  // scan shift then passes the entry edge.
-+  assign return_enable = return_enable_q || !pin_rst_n;
-+  assign register_enable = register_enable_q || !pin_rst_n;
  
  endmodule
 diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
@@ -73,7 +63,19 @@ diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
    typedef enum logic [2:0] {
      IDLE,
      DECODE,
-@@ -248,7 +254,7 @@
+@@ -178,7 +184,10 @@
+   end
+ 
+   // ACKNOWLEDGE AND READ DATA
+-  always_ff @(posedge register_clk) begin
++  // The acknowledge runs on the ungated clock, so that it clears at the entry
++  // edge also when the register gate was closed at power-up or after scan
++  // shift. It rises only from DECODE or CONFIG_DONE, while the gate is open.
++  always_ff @(posedge clk) begin
+     if (!rst_n || !pin_rst_n)
+       ack_q <= 1'b0;
+     else
+@@ -248,7 +257,7 @@
        park_enable_q <= 1'b1;
        ecc_inject_q <= '0;
        config_index_q <= '0;
@@ -82,7 +84,7 @@ diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
      end
      else if (register_write) begin
        case (address_q)
-@@ -298,7 +304,7 @@
+@@ -298,7 +307,7 @@
    always_ff @(posedge register_clk) begin
      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
        if (!rst_n) begin
@@ -91,7 +93,7 @@ diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
          class_age_q[class_index] <= 4'd15;
        end
        else if (register_write) begin
-@@ -356,4 +362,12 @@
+@@ -356,4 +365,12 @@
    assign register_busy = state_q != IDLE;
    assign register_config = state_q == DECODE;
  
@@ -104,6 +106,29 @@ diff -ruN a/rtl/bac_top_registers.sv b/rtl/bac_top_registers.sv
 +  assign error_count_data = wdata_q;
 +
  endmodule
+diff -ruN a/rtl/bac_top_return.sv b/rtl/bac_top_return.sv
+--- a/rtl/bac_top_return.sv
++++ b/rtl/bac_top_return.sv
+@@ -3,6 +3,7 @@
+   import bac_pkg::*;
+ (
+   input  logic             clk,
++  input  logic             free_clk,          // ungated, for the valids that clear on the pin
+   input  logic             rst_n,
+   input  logic             pin_rst_n,
+   input  logic [3:0]       rsp_enq_valid,
+@@ -127,7 +128,10 @@
+   end
+ 
+   // OUTPUT REGISTERS
+-  always_ff @(posedge clk) begin
++  // The valids run on the ungated clock, so that they clear at the entry edge
++  // also when the return gate was closed at power-up or after scan shift.
++  // Their inputs are low whenever the gate is closed in operation.
++  always_ff @(posedge free_clk) begin
+     if (!rst_n || !pin_rst_n) begin
+       dec_valid_q <= '0;
+       spill_valid_q <= '0;
 diff -ruN a/rtl/bac_top_statistics.sv b/rtl/bac_top_statistics.sv
 --- a/rtl/bac_top_statistics.sv
 +++ b/rtl/bac_top_statistics.sv

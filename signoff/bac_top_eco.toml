@@ -22,7 +22,7 @@ reason = "the error counter change and the reset entry and pool limit repairs ar
 
 [[goal]]
 figure = "cells_added"
-max = 315
+max = 310
 
 [[goal]]
 figure = "cells_removed"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7700
+max = 7600
 
 [[mode]]
 name = "func"

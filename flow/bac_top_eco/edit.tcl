@@ -229,27 +229,67 @@ foreach {label register events select} $counters {
 }
 
 # RESET ENTRY
-# The return and register gates also open while the rst_n pin is low, so
-# that the flops behind them clear at the entry edge even when the gate was
-# closed at power-up or after scan shift. The pin is taken active high from
-# an inverter of the copy nearest each gate.
-set pin_reset [[$block findBTerm rst_n] getNet]
-foreach {label gate} {return u_return_gate.u_icg register u_register_gate.u_icg} {
-  set icg [$block findInst $gate]
-  if {$icg eq "NULL"} {
-    error "edit: no clock gate $gate"
+# The decision and spill valids and the register acknowledge clear on the
+# rst_n pin, so they leave the return and register gates, which can be closed
+# at the entry edge, for the ungated tree. Each goes to the ungated leaf whose
+# buffer is nearest to it. A leaf is ungated when its buffers lead back to the
+# clk port without passing a clock gate.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "edit: clock net [$net getName] is driven by [$inst getName]"
+    }
+    set net [$input getNet]
   }
-  set enable_pin [$icg findITerm ENA]
-  set registered [$enable_pin getNet]
-  lassign [$icg getLocation] gate_x gate_y
-  set reset_high [add_net eco_${label}_gate_reset]
-  add_cell INVx1_ASAP7_75t_L eco_${label}_gate_reset_inv \
-    [list A [nearest_copy $pin_reset $gate_x $gate_y] Y $reset_high]
-  set open [add_net eco_${label}_gate_enable]
-  $enable_pin disconnect
-  add_cell OR2x2_ASAP7_75t_L eco_${label}_gate_enable_or [list A $registered B $reset_high Y $open]
-  $enable_pin connect $open
 }
+
+set ungated_leaves {}
+set roots {}
+dict for {name inst} $flops {
+  set net [[$inst findITerm CLK] getNet]
+  set net_name [$net getName]
+  if {[dict exists $roots $net_name]} continue
+  dict set roots $net_name [clock_root $net]
+  if {[dict get $roots $net_name] eq "port" && [$net getFirstOutput] ne "NULL"} {
+    dict set ungated_leaves $net_name $net
+  }
+}
+if {![dict size $ungated_leaves]} {
+  error "edit: no ungated clock leaf"
+}
+
+set resynchronized {}
+foreach name {u_return.dec_valid[0] u_return.dec_valid[1] u_return.dec_valid[2] u_return.dec_valid[3]
+    u_return.spill_valid[0] u_return.spill_valid[1] u_return.spill_valid[2] u_return.spill_valid[3]
+    u_registers.reg_ack} {
+  set inst [flop $name]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance 1e18
+  dict for {net_name net} $ungated_leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  set gated [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  lappend resynchronized "$name [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um, from $gated)"
+}
+puts "edit: [llength $resynchronized] flops on the ungated clock: [join $resynchronized {, }]"
 
 # LIMIT RESET
 # Bits 11:0 of every pool limit reset to 0 instead of 1 (0xFF000). Each
