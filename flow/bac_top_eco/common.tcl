@@ -103,8 +103,8 @@ proc moved_start_cells {places_before free} {
 # of another footprint. Old wires next to a new cell can leave a pin with no
 # access point (DRT-1231), so the signal nets of other pins within a micron
 # of such a cell lose their wires too. Clock nets keep theirs, to keep the
-# tree as built.
-proc route_changes {places_before pins_before} {
+# tree as built, except the leaves named in clock_nets, whose sinks changed.
+proc route_changes {places_before pins_before {clock_nets {}}} {
   global signal_layers clock_layers routing_adjustment vt_flavours
   set block [ord::get_db_block]
 
@@ -136,7 +136,7 @@ proc route_changes {places_before pins_before} {
     }
   }
   dict for {name net} $redone {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && $name ni $clock_nets} {
       error "eco: clock net $name would be routed again"
     }
     if {[$net getWire] ne "NULL"} {

@@ -268,6 +268,7 @@ if {![dict size $ungated_leaves]} {
 }
 
 set resynchronized {}
+set moved_leaves {}
 foreach name {u_return.dec_valid[0] u_return.dec_valid[1] u_return.dec_valid[2] u_return.dec_valid[3]
     u_return.spill_valid[0] u_return.spill_valid[1] u_return.spill_valid[2] u_return.spill_valid[3]
     u_registers.reg_ack} {
@@ -287,6 +288,7 @@ foreach name {u_return.dec_valid[0] u_return.dec_valid[1] u_return.dec_valid[2] 
   set gated [[$clock_pin getNet] getName]
   $clock_pin disconnect
   $clock_pin connect $best
+  lappend moved_leaves $gated [$best getName]
   lappend resynchronized "$name [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um, from $gated)"
 }
 puts "edit: [llength $resynchronized] flops on the ungated clock: [join $resynchronized {, }]"
@@ -373,5 +375,5 @@ if {[llength $moved_cells]} {
 }
 
 # ROUTING
-route_changes $places_before $pins_before
+route_changes $places_before $pins_before [lsort -unique $moved_leaves]
 write_db $::env(STAGE_OUTPUT)
