@@ -4,8 +4,15 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode selects the scan inputs of every flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_enable]
+# Scan enable is held high where it selects the scan inputs: on the SE pins
+# of the top's scan flops, and on each slice's scan_enable pin, which drives
+# the slice's scan flops alone. The port and the clock gates' SE pins stay
+# free, because OpenSTA passes no rising edge through an ICG whose SE is held
+# at 1, and every register behind a gate would lose its clock. The
+# synthesized netlist has no scan flops yet, so the first list can be empty.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+set scan_selects [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set_case_analysis 1 [concat $scan_selects [get_pins u_slice*/scan_enable]]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]

@@ -201,21 +201,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$record_master]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$record_master]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register untimed in shift. The scan enable is
-# therefore held at the flops' SE pins alone in that mode. Its port is a
-# constant in shift, so no path starts there, as at sign-off.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  set_false_path -from [get_ports scan_enable]
-  set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-    -filter "lib_pin_name == SE"]
-  if {![llength $scan_pins]} {
-    error "flat timing: no scan flop SE pin found"
-  }
-  set_case_analysis 1 $scan_pins
-}
-
 # WHOLE DESIGN
 # One line a corner and check: worst slack, total negative slack and the
 # number of failing endpoints.

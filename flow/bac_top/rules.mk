@@ -194,7 +194,8 @@ top-report: top-place-repair
 	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) flow/bac_top/budget.sdc flow/bac_top/report.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_PLACED_ODB),$(BAC_TOP_PLACED_REPORT),report)
 	@scripts/run_stage $(BAC_TOP_SHIFT_REPORT) $(BAC_TOP_BUILD)/logs/3_3_report_shift.log \
-	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) constraints/bac_top_shift.sdc flow/bac_top/report_shift.tcl -- \
+	  $(BAC_TOP_PLACED_ODB) $(TOP_SETUP) constraints/bac_top_shift.sdc scripts/checks/common.tcl \
+	  flow/bac_top/report_shift.tcl -- \
 	  $(call TOP_OPENROAD,$(BAC_TOP_PLACED_ODB),$(BAC_TOP_SHIFT_REPORT),report_shift)
 	@cat $(BAC_TOP_PLACED_REPORT) $(BAC_TOP_SHIFT_REPORT)
 
@@ -363,13 +364,19 @@ top-spef: top-final
 	@$(call TOP_CORNER_SPEF,TT,tt)
 	@$(call TOP_CORNER_SPEF,FF,ff)
 
-# The func SDC is in TOP_SETUP already, so it is not listed again.
-TOP_HANDOFF_SDC = env $(call TOP_VIEW_ENV,$(1)) VIEW_SDC=constraints/bac_top_$(2).sdc \
+# The frozen top hands off release 1.1's SDCs, which make eco-frozen compares
+# with the release. Release 1.1's shift SDC holds scan enable at the port and
+# so at the clock gates, which leaves every gated register untimed; it is kept
+# for this view alone, and the ECO'd top hands off the mended file. The func
+# SDC is in TOP_SETUP already, so it is not listed again.
+TOP_FROZEN_SDC_shift := constraints/release_1_1/bac_top_shift.sdc
+TOP_FROZEN_SDC = $(or $(TOP_FROZEN_SDC_$(1)),constraints/bac_top_$(1).sdc)
+TOP_HANDOFF_SDC = env $(call TOP_VIEW_ENV,$(1)) VIEW_SDC=$(call TOP_FROZEN_SDC,$(2)) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/bac_top/handoff_sdc.tcl
 top-handoff: top-views top-spef top-gds
 	@if [ -z "$(BAC_TOP_MODES)" ]; then echo "top-handoff: no modes for bac_top"; exit 1; fi
 	@$(foreach mode,$(BAC_TOP_MODES),scripts/run_stage $(BAC_TOP_VIEWS)/bac_top_$(mode).sdc $(BAC_TOP_BUILD)/logs/7_sdc_$(mode).log \
-	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(filter-out $(TOP_SETUP),constraints/bac_top_$(mode).sdc) \
+	  $(BAC_TOP_FINAL_ODB) $(BAC_TOP_SPEF) $(TOP_SETUP) $(filter-out $(TOP_SETUP),$(call TOP_FROZEN_SDC,$(mode))) \
 	  flow/bac_top/handoff_sdc.tcl -- $(call TOP_HANDOFF_SDC,$(BAC_TOP_VIEWS)/bac_top_$(mode).sdc,$(mode)) && ) true
 	@ls -l $(BAC_TOP_GDS) $(BAC_TOP_LEF) $(BAC_TOP_LIB_SS) $(BAC_TOP_LIB_TT) $(BAC_TOP_LIB_FF) \
 	  $(BAC_TOP_NETLIST) $(BAC_TOP_SPEF_SS) $(BAC_TOP_SPEF_TT) $(BAC_TOP_SPEF_FF) $(BAC_TOP_SDCS)
