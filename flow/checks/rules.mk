@@ -74,7 +74,7 @@ grep -E "^(PASS|FAIL|UNKNOWN|case:|views:|[0-9]+ passed)" $(1) || tail -n 20 $(1
 endef
 
 CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power check-outline \
-  check-four-state check-scan-shift check-clock-slew check-slice-budgets
+  check-four-state check-scan-shift check-clock-slew check-slice-budgets check-shift-clocks
 
 .PHONY: checks check-views $(CHECK_TARGETS) $(CHECK_TARGETS:%=check-run-%)
 
@@ -83,8 +83,9 @@ CHECK_TARGETS := check-insertion check-hold-area check-slvt check-idle-power che
 # netlists and parasitics, so they wait for the final reports of both levels,
 # and under make -j they run side by side with each other and with the whole
 # sign-off runs; each check has its own folder. With CHECK_VIEWS=odb they read
-# an interim database instead and wait for nothing but its views.
-CHECK_BUILD_DEPS := $(if $(filter odb,$(CHECK_VIEWS)),check-views,slice-final-report eco-final-report)
+# an interim database instead and wait for nothing but its views. The clock
+# reach check also reads the ECO'd top's handed-off shift SDC.
+CHECK_BUILD_DEPS := $(if $(filter odb,$(CHECK_VIEWS)),check-views,slice-final-report eco-final-report eco-handoff)
 SIGNOFF_TARGETS += checks
 checks: $(CHECK_BUILD_DEPS)
 	@rm -rf $(CHECKS_BUILD)/status; mkdir -p $(CHECKS_BUILD)/status
@@ -264,4 +265,22 @@ check-slice-budgets: $(CHECK_VIEW_DEPENDENCY)
 	  ( $(call run_check,$(CHECKS_BUILD)/slice_budgets/$$corner.log,$(CHECK_BUDGETS) CHECK_CORNER=$$corner \
 	    $(CHECK_STA) scripts/checks/slice_budgets.tcl) ) || failed=1; \
 	done; \
+	exit $$failed
+
+# CLOCK REACH IN EVERY MODE
+# Every register and macro clock pin of both levels must take clk's edge at
+# SS, with the committed SDC of each mode and with the ECO'd top's handed-off
+# shift SDC. The bad case is release 1.1's shift SDC, which holds scan enable
+# at the port and so at the clock gates' SE pins, where OpenSTA stops the
+# rising edge.
+CHECK_RELEASE_SHIFT_SDC := constraints/release_1_1/bac_top_shift.sdc
+CHECK_HANDOFF_SHIFT_SDC ?= $(or $(BAC_ECO_VIEWS),build/bac_top_eco/views)/bac_top_shift.sdc
+CHECK_CLOCKS = env $(CHECK_FLAT) CHECK_CORNER=SS CHECK_MODE=$(1) CHECK_SDC=$(2) $(CHECK_STA) scripts/checks/clock_reach.tcl
+check-shift-clocks: $(CHECK_VIEW_DEPENDENCY)
+	@failed=0; \
+	( $(call expect_failure,$(CHECKS_BUILD)/shift_clocks/release_1_1.log,^FAIL shift_clocks: [0-9]* of [0-9]* register clock pins reached,\
+	  $(call CHECK_CLOCKS,shift,$(CHECK_RELEASE_SHIFT_SDC))) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/shift_clocks/func.log,$(call CHECK_CLOCKS,func,$(CHECK_SDC_FUNC))) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/shift_clocks/shift.log,$(call CHECK_CLOCKS,shift,constraints/bac_top_shift.sdc)) ) || failed=1; \
+	( $(call run_check,$(CHECKS_BUILD)/shift_clocks/handoff_shift.log,$(call CHECK_CLOCKS,shift,$(CHECK_HANDOFF_SHIFT_SDC))) ) || failed=1; \
 	exit $$failed

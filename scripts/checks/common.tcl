@@ -82,6 +82,44 @@ proc clock_sinks {} {
   return $sinks
 }
 
+# The edges that a register or memory clock pin takes: those of its
+# clock-to-output arcs and timing checks.
+proc active_clock_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {"Reg Clk to Q" setup hold}} continue
+      foreach arc [$edge timing_arcs] {
+        lappend found [$arc from_edge_name]
+      }
+    }
+    $edges finish
+  }
+  return [lsort -unique $found]
+}
+
+# Whether a clock arrives at a sink with an edge that the sink takes. An ICG
+# whose SE is held at 1 still passes the falling edge in OpenSTA, so an
+# arrival of any edge is not enough. The timing must be up to date.
+proc clock_reaches {clock pin} {
+  foreach edge [active_clock_edges $pin] {
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock (?:prop|ideal)\)} [$path tag] -> name] && $name eq $clock} {
+          $paths finish
+          return 1
+        }
+      }
+      $paths finish
+    }
+  }
+  return 0
+}
+
 # Standard cells of one level's database: no macro or block, and no tap,
 # filler or decap, which carry no logic.
 proc standard_cells {block} {
