@@ -7,6 +7,9 @@ read_constraints constraints/bac_top_shift.sdc
 estimate_parasitics -placement
 
 # SHIFT MODE
+# Placement repair reads the func SDC, which holds scan enable constant, so
+# its net is not buffered before the global route stage. The setup figure of
+# its paths to the clock gates' SE pins is therefore that of the bare net.
 report_checks -corner ss -path_delay max -group_path_count 1 -digits 1
 report_checks -corner ff -path_delay min -group_path_count 1 -digits 1
 
