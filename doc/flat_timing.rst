@@ -18,9 +18,10 @@ Setup
 * The derates are those of the top SDC. The record banks of the slices take
   the doubled derate of the slice constraints, as the configuration banks do
   in the top SDC, because both macros have a typical timing view only.
-* OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-  in ``shift`` the scan enable is held at the flops' SE pins alone, and no
-  path starts at its port.
+* The SDC is read as committed. In ``shift`` it holds scan enable at the
+  scan flops' SE pins and the slices' ``scan_enable`` pins, so every clock
+  gate passes the clock, and the port's paths to the gates' SE pins are
+  timed.
 * A mode fails when a worst slack is negative or a loaded net is not
   annotated. Both modes run before the target fails.
 

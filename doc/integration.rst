@@ -251,9 +251,12 @@ open while the chains shift.
      - 948 each
      - both chains of slice k (474 flops each) in series
 
-``scan_enable`` is a constant in both modes' constraints, so its own paths to
-the flops and gates are not timed. The tester must let it settle between the
-last shift edge and the capture edge, for example at the 10 ns shift period.
+In ``func`` the constraints hold ``scan_enable`` at 0 on the port. In
+``shift`` they hold it at 1 on the SE pins of the top's scan flops and on the
+slices' ``scan_enable`` pins, and the port keeps its 4,000 ps budget, so its
+paths to the clock gates' SE pins are timed and those to the flops are not.
+The tester must let it settle between the last shift edge and the capture
+edge, for example at the 10 ns shift period.
 A shift simulation of the final netlists with flop delays passed every chain
 in top_09 (7,171 flops).
 
@@ -343,6 +346,16 @@ register nearest the mean arrival, so it serves timing with the netlist and
 SPEF. A parent that uses the Liberty views times the ports through their arcs
 instead.
 
+Release 1.1's ``bac_top_shift.sdc`` holds ``scan_enable`` at 1 on the port,
+and so on the SE pin of every clock gate, where OpenSTA stops the rising
+edge. Every register and SRAM behind a gate is then untimed in ``shift``: read
+flat, ``clk`` reaches 993 of the 7,235 flop clock pins of both levels and none
+of the 68 SRAM clock pins. Release 1.2's shift SDC holds scan enable at the
+scan flops instead (see Scan), and ``make check-shift-clocks`` fails if
+either mode's SDC, or the handed-off shift SDC, leaves one of these pins
+without ``clk``. A parent that reads release 1.1's file should take release
+1.2's.
+
 Results
 -------
 
@@ -387,8 +400,8 @@ commit has not been made. What changes for integration:
   Software clears them with a write of 0. The register port's timing, the
   other registers and every port are unchanged.
 * Outline, pins, the clock tree and the scan chains are release 1.1's. The
-  LEF and the SDCs are the same files. The netlist, GDS, SPEF and Liberty
-  views are new.
+  LEF and the func SDC are the same files. The netlist, GDS, SPEF, Liberty
+  views and shift SDC are new.
 * The Liberty views give ``clk`` the tree's clock tree paths at every
   corner, with the slice's own tree counted (DR-41). Run eco_02 gave, rising:
   422.6 to 506.7 ps at SS, 314.1 to 376.4 ps at TT and 251.5 to 308.6 ps at

@@ -235,6 +235,12 @@ Clocks, modes and reset
 * Scan is mux-D with ASAP7 SDFH cells. Top chains 0 to 3 hold the top flops,
   and chain 4+k runs through the two chains of slice k. Clock gates take
   ``scan_enable`` on SE.
+* The ``shift`` constraints hold ``scan_enable`` at 1 on the SE pins of the
+  top's scan flops and on each slice's ``scan_enable`` pin, not on the port.
+  OpenSTA passes no rising edge through an ICG whose SE is held at 1, so a
+  constant on the port would leave every register and SRAM behind a gate
+  without a clock. The port's paths to the gates' SE pins are timed against
+  its ``shift`` budget.
 
 The port-visible behaviour of reset, its 16-cycle minimum and the
 initialization time are specified in *Niesen-BAC interface*, section Reset and
