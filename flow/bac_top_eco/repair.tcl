@@ -41,14 +41,16 @@ unset_dont_touch [get_cells eco_*]
 # SCAN INPUTS NEXT TO THE MOVED SINKS
 # The flops that the edit moved to the ungated tree clock earlier at FF than
 # their scan neighbours on the gated trees. Repair buffers no load of an
-# untouchable cell (RSZ-3009), so a cell whose input is within the hold
-# margin becomes touchable here; it stays locked in place like every start
+# untouchable cell (RSZ-3009), so the cells of every path within the hold
+# margin become touchable here; they stay locked in place like every start
 # cell.
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 5e-12] {
-  set endpoint [get_property $path endpoint]
-  if {[get_property $endpoint is_port]} continue
-  puts "eco repair: [get_full_name $endpoint] touchable for hold"
-  unset_dont_touch [get_cells -of_objects $endpoint]
+  puts "eco repair: [get_full_name [get_property $path endpoint]] within the hold margin"
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    unset_dont_touch [get_cells -of_objects $pin]
+  }
 }
 
 # HOLD REPAIR
