@@ -517,7 +517,8 @@ figures, and the records of those runs are in ``runs/``.
        and an acknowledge that were never asked for.
      - serious
      - The nine flops run on the ungated clock (ECO of release 1.2, plan,
-       section Error counter ECO).
+       section Error counter ECO). The ECO's repair round does not pass yet
+       (run eco_04).
      - ``make check-reset-entry`` (Icarus from that state; the frozen RTL
        fails with ``dec_valid`` 1111 in cycle 2), and ``test=reset``, whose
        first reset starts at edge 1 from a random start (Verilator seed 3,

@@ -389,25 +389,34 @@ power*).
 Release 1.2
 -----------
 
-Release 1.2 changes the top alone, by an ECO on release 1.1's routed
-database, and is not released yet. Its build from a clean checkout (run
-eco_03) stopped at the ECO's sign-off run on a missing prerequisite; the
-same build, signed off after the fix, passed, but the release run from one
-commit has not been made. What changes for integration:
+Release 1.2 changes the top alone, by one ECO on release 1.1's routed
+database. It is not released: the ECO's repair round stops on hold at the
+clock sinks that it moves (run eco_04), so the ECO'd top has no final
+database and its views do not exist yet. The hand-off of record is release
+1.1's. What changes for integration:
 
 * ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS`` are read/write
   and stop at 0xFFFFFFFF (*Niesen-BAC interface*, section Register port).
-  Software clears them with a write of 0. The register port's timing, the
-  other registers and every port are unchanged.
-* Outline, pins, the clock tree and the scan chains are release 1.1's. The
-  LEF and the func SDC are the same files. The netlist, GDS, SPEF, Liberty
-  views and shift SDC are new.
+  Software clears them with a write of 0.
+* ``dec_valid``, ``spill_valid`` and ``reg_ack`` are low from the cycle after
+  the first edge that samples ``rst_n`` low, also after power-up or scan
+  shift (DR-45). In release 1.1 they could keep their old values for one or
+  two cycles after that edge when a clock gate was closed.
+* ``SHARED_LIMIT`` and ``CLASS_LIMIT`` reset to 0xFF000 and must not be set
+  above it (*Niesen-BAC interface*, section Threshold). In release 1.1 they
+  reset to 0xFFFFF, at which a pool filled at full rate wraps its count at
+  ``2**20`` cells and admits again (DR-46).
+* The shift SDC holds scan enable at the scan flops, so ``clk`` reaches every
+  register in ``shift`` (DR-47, see Hand-off views).
+* Outline, pins, the clock tree's cells and the scan chains are release
+  1.1's; nine flops moved from gated clock leaves to ungated ones. The LEF
+  and the func SDC are the same files. The netlist, GDS, SPEF, Liberty views
+  and shift SDC are new. The register port's timing, the other registers and
+  every port are unchanged.
 * The Liberty views give ``clk`` the tree's clock tree paths at every
-  corner, with the slice's own tree counted (DR-41). Run eco_02 gave, rising:
-  422.6 to 506.7 ps at SS, 314.1 to 376.4 ps at TT and 251.5 to 308.6 ps at
-  FF.
-* Timing, power and IR drop of run eco_02 are those of release 1.1 within
-  0.1 ps and 0.1 mW (``runs/eco_02_error_counters.rst``).
+  corner, with the slice's own tree counted (DR-41). Run eco_02, the error
+  counter ECO alone, gave, rising: 422.6 to 506.7 ps at SS, 314.1 to 376.4 ps
+  at TT and 251.5 to 308.6 ps at FF.
 
 Known limits
 ------------

@@ -978,7 +978,8 @@ repairs the reset entry and the pool limits, as one ECO on release 1.1's
 routed top. The frozen RTL, bench, constraints and flow
 scripts stay as they are, and ``make`` rebuilds the frozen top from them. The
 RTL and bench changes are the patches in ``eco/``, which ``make eco-sources``
-applies to a copy. The slice, the top's ports and its clock tree cells do not change; nine sinks move from gated leaves to ungated ones.
+applies to a copy. The slice, the top's ports and its clock tree cells do not
+change, and nine sinks move from gated leaves to ungated ones.
 
 The counters stay on the pool clock. After a request is sampled at edge *s*,
 the register clock runs from *s* + 2, ``DECODE`` writes the other registers at

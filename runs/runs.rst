@@ -334,6 +334,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 33433 (85.2%), 183 cells added
+   * - :doc:`eco_04_repairs`
+     - ``bac_top_eco``
+     - ECO with the three repairs of release 1.2: edit routed with 0 violations, stopped in the repair round on hold at scan inputs next to the moved clock sinks (RSZ-3009)
+     - -12.7
+     - -12.7
+     - -28.4
+     - 0
+     - 0
+     - 248 cells added, 4,709 nets rerouted
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

@@ -20,40 +20,31 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 
 ## Status
 
-Release 1.2 makes the three error counters `ECC_CORRECTED`,
-`ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, as an ECO on
-release 1.1's routed top (*Niesen-BAC plan*, section Error counter ECO). It
-is built and signed off, but not released yet:
+Release 1.2 is release 1.1's top with one ECO (*Niesen-BAC plan*, section
+Error counter ECO). It makes the three error counters `ECC_CORRECTED`,
+`ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, and mends three
+faults of release 1.1. The RTL, bench, constraints and checks of the change
+are in, but its layout is not finished:
 
-- Run eco_02, on a working build folder (scripts at commit d5e6fa8,
-  `runs/eco_02_error_counters.rst`): `make` rebuilt the frozen design from
-  the frozen RTL and scripts, `make eco-frozen` found every frozen view equal
-  to release 1.1's (netlists, LEF, Liberty views and SDCs by SHA-256, both
-  GDS files record by record without their dates), and the ECO stages ran on
-  that top in 40 minutes. `signoff run --release` of `bac_top_eco` passed
-  31 checks, `record` 23 of 23 compared. Flat timing over the ECO'd top
-  closed in `func` and `shift` at SS and FF, `make checks` passed on the
-  ECO'd top, and `make -j4 signoff` then ran whole on that build with every
-  stage up to date: SIGNOFF PASS for `bac_slice` (29 checks), `bac_top` (30)
-  and `bac_top_eco` (31).
-- Run eco_03, meant as the release run, from a clean checkout of commit
-  40bcf14 (`runs/eco_03_clean_rebuild.rst`): one `make -j4 signoff` rebuilt
-  both levels to the frozen top's GDS in 3 h 7 min, the frozen top again equal to release 1.1's in all
-  ten views, SIGNOFF PASS for `bac_slice` and `bac_top`, and the ECO stages
-  gave the databases of eco_02 byte for byte. It stopped at the ECO's
-  sign-off run: the `eco-signoff` rule did not build the patched copy and
-  its synthesis, which the run reads. Commit ef1f9d6 adds that prerequisite,
-  and CI now checks the prerequisites of every sign-off target against its
-  configuration. The same build, continued at ef1f9d6 with every stage up
-  to date, gave SIGNOFF PASS for all three, and `signoff run --release`
-  passed on `bac_slice` (29 checks), `bac_top` (30) and `bac_top_eco` (31),
-  each with `record` 23 of 23 compared. That is not a release run, since
-  its layout was built at another commit.
-- Open: the release run, one `make -j4 signoff` from a clean checkout at one
-  commit with the fix, then `signoff run --release` on `bac_slice`,
-  `bac_top` and `bac_top_eco` and `make handoff-record`. Until then the
-  hand-off of record is release 1.1's, and the targets table below gives its
-  figures.
+- Run eco_04, on a working build folder (`runs/eco_04_repairs.rst`): `make`
+  rebuilt the frozen design, `make eco-frozen` found all ten frozen views
+  equal to release 1.1's, and the ECO's edit added 248 cells and routed
+  4,709 nets with no violation. The repair round then stopped on hold at 11
+  scan inputs next to the nine flops that the edit moves to the ungated
+  clock (worst -28.4 ps at FF), with `RSZ-3009` from the repair command. The
+  ECO'd top therefore has no final database, and `bac_top_eco` is not signed
+  off.
+- Run there as well: `bac_slice`'s whole sign-off run (SIGNOFF PASS, 29
+  checks), and the frozen `bac_top`'s timing with the mended shift SDC (all
+  timing checks passed; shift setup +3,919.4 ps at SS and hold +5.5 ps at
+  FF). The CI checks pass.
+- Open: a hold fix of the edit's own at the moved sinks, then one
+  `make -j4 signoff` from a clean checkout at one commit, then
+  `signoff run --release` on `bac_slice`, `bac_top` and `bac_top_eco` and
+  `make handoff-record`. Until then the hand-off of record is release 1.1's,
+  and the targets table below gives its figures. Runs eco_02 and eco_03
+  built the error counter ECO alone (`runs/eco_02_error_counters.rst`,
+  `runs/eco_03_clean_rebuild.rst`).
 
 Release 1.1 is built from commit 9d4f1a5 (runs slice_17 and top_14,
 `runs/release_1_1.rst`), with SIGNOFF PASS on both levels and both release
@@ -67,37 +58,36 @@ What changes in release 1.2 (review items in `doc/design_review.rst`):
 - The error counters take a written value and stop at 0xFFFFFFFF
   (*Niesen-BAC interface*, section Register port). A write lands at the edge
   that ends the `reg_ack` cycle, when the pool clock runs also on a parked
-  unit (EC-2), and wins over the events of that edge (EC-1). The RTL and
-  bench changes are the patches in `eco/`, which `make eco-sources` applies
-  to a copy; `rtl/` and `tb/` stay as frozen.
-- The ECO adds 183 cells to the frozen final database with every start cell
-  locked, and removes or moves none (EC-3). The SLVT round swaps eight start
-  cells to their twins and keeps every wire, so the ECO's own figure is
-  sign-off's: setup +14.8 ps, hold +5.4 ps.
-- The hand-off takes the ECO'd top in place of the frozen one (EC-5). Its
-  Liberty views carry the tree's clock tree paths at every corner: the view
-  writer leaves a slice's own tree out of the earliest and latest sink, so
-  the figures are corrected after it (DR-41, `runs/top_14_views.rst`).
+  unit (EC-2), and wins over the events of that edge (EC-1).
+- `dec_valid`, `spill_valid` and `reg_ack` clear at the first edge that
+  samples `rst_n` low also when their clock gate was closed at power-up or
+  after scan shift (DR-45). Their nine flops now run on the ungated clock;
+  opening the gates on the pin instead cannot meet timing, since the gates
+  latch their enable at the root. `make check-reset-entry` starts the RTL
+  from that state, and fails on release 1.1's.
+- The pool limits reset to 0xFF000 and must not be set above it, so that a
+  used count with the 2,772-cell admission reserve stays below `2**20`
+  (DR-46, *Niesen-BAC interface*, section Threshold). `test=pools` fills the
+  pools at full rate from the reset limits.
+- The shift SDC holds scan enable at the scan flops' SE pins and leaves the
+  clock gates' SE pins free, so that `clk` reaches every register and SRAM
+  clock pin in `shift` (DR-47). `make check-shift-clocks` counts them, and
+  fails on release 1.1's shift SDC, which is kept for the frozen top's
+  hand-off view alone.
+- The RTL and bench changes are the patches in `eco/`, which `make
+  eco-sources` applies to a copy; `rtl/` and `tb/` stay as frozen. The ECO
+  adds 248 cells to the frozen final database with every start cell locked,
+  removes or moves none, and moves nine clock sinks (EC-3); its repair round
+  does not pass yet. The hand-off
+  takes the ECO'd top in place of the frozen one (EC-5). Its Liberty views
+  carry the tree's clock tree paths at every corner (DR-41,
+  `runs/top_14_views.rst`).
 - `make formal` proves the SEC-DED checker at all 64 positions (DR-43) and
   the counters' same-cycle rule; both run in CI with their bad cases.
 
-| Figure (run eco_02) | Frozen top (top_14) | ECO'd top |
-|---|---|---|
-| Setup at SS, hold at FF (sign-off) | +14.8 ps, +5.5 ps | +14.8 ps, +5.4 ps |
-| Flat timing `func`, setup at SS and hold at FF | +8.4 ps, +5.5 ps | +8.4 ps, +5.4 ps |
-| Cells added, removed, resized, moved (goals 230, 0, none, 0) | | 183, 0, 8, 0 |
-| Nets rerouted (goal 5,600) | | 3,010 |
-| Placed cells, standard cell area | 29,593, 3,974.0 um² | 29,776, 3,995.6 um² |
-| SLVT share, hold buffer area | 15.87%, 2.49% | 16.1%, 2.47% |
-| Power at TT, static IR drop | 268.4 mW, 1.71% | 268.4 mW, 1.71% |
-| Mutants, all and control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Coverage, lines and branches | 100%, 98.99% | 100%, 99.03% |
-| TT Liberty view, `clk` maximum rising clock tree path | 175.0 ps (wrong) | 376.4 ps |
-
 Open, and listed:
 
-- The release run of 1.2, as above: run eco_03 stopped at the ECO's
-  sign-off run on a missing prerequisite.
+- The ECO's repair round and everything after it, as above.
 - The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
   10 ps (DR-40). The ECO keeps the frozen clock tree, so 1.2 has the same
   spread.
@@ -105,14 +95,15 @@ Open, and listed:
   leaf buffer drives 88 um of M2 to a flop 80 um from its cluster (DR-42).
   The fix changes the frozen tree.
 - The slice's Liberty views understate its clock latency by 6.6 to 9.8 ps,
-  because they were written with an ideal `clk` slew (DR-44). The top's
-  corrected TT view therefore gives a latest clock pin of 376.4 ps against
-  388.4 ps flat. Flat timing, which reads the slice netlist, closes; the fix
-  changes the frozen slice views.
+  because they were written with an ideal `clk` slew (DR-44). Flat timing,
+  which reads the slice netlist, closes; the fix changes the frozen slice
+  views.
 - The bank-read mutant of the slice (DR-27) cannot be seen at the ports.
   With other random draws of mutants than sign-off's (seeds 2 to 5), the
-  bench catches 20 to 26 of 30; the survivors of those draws lie outside the
-  changed logic.
+  bench catches 20 to 26 of 30. The top's score, 26 of 30, sits at its bar.
+- The reset run of the bench shows DR-45 only from some random starts (its
+  Verilator seed 3 does); `make check-reset-entry` is the test that always
+  does.
 - `signoff/pending` is empty.
 
 Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
@@ -127,8 +118,7 @@ estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
 
-Release 1.1's figures (runs slice_17 and top_14); the ECO'd top's are in the
-table under Status.
+Release 1.1's figures (runs slice_17 and top_14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -184,7 +174,7 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; about 4 h 5 min with `-j4` on 15 cores (run eco_03: 3 h 7 min to the frozen top's GDS, 35 minutes of ECO stages, then the ECO's sign-off run of about 27 minutes), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
-| `make eco-final-report` | the error counter ECO on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
+| `make eco-final-report` | the ECO (error counters and the repairs) on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
 | `make eco-frozen` | the rebuilt frozen top and slice against release 1.1's manifest and GDS records, after its bad case |
 | `make eco-handoff` | the ECO'd top's GDS, LEF, Liberty, netlist, SPEF and SDCs; `make handoff` hands them over as `bac_top.*` |
 | `make formal` | the SEC-DED proof and the error counter proof with their bad cases |
