@@ -21,7 +21,7 @@ The frozen top's final report repeats release 1.1's (29,593 cells,
 3,974.0 um² of cells, hold +5.5 ps, 0 overflow, 0 route violations), and
 ``make eco-frozen`` found all ten frozen views equal to release 1.1's
 (``10 of 10 views equal to the release``). The rebuild took 3 h 46 min
-against 3 h 7 min in run eco_03, because helpers' simulations and sign-off
+against 3 h 7 min in run eco_03, because other simulations and sign-off
 runs shared the machine.
 
 Reset entry: why the gates are not opened on the pin
