@@ -26,7 +26,8 @@ Error counter ECO). It makes the three error counters `ECC_CORRECTED`,
 faults of release 1.1. The RTL, bench, constraints and checks of the change
 are in, but its layout is not finished:
 
-- Run eco_04, on a working build folder (`runs/eco_04_repairs.rst`): `make`
+- Run eco_04, on a working build folder (the edit at commit 549cce7,
+  `runs/eco_04_repairs.rst`): `make`
   rebuilt the frozen design, `make eco-frozen` found all ten frozen views
   equal to release 1.1's, and the ECO's edit added 248 cells and routed
   4,709 nets with no violation. The repair round then stopped on hold at 11
@@ -35,8 +36,8 @@ are in, but its layout is not finished:
   ECO'd top therefore has no final database, and `bac_top_eco` is not signed
   off.
 - Run there as well: `bac_slice`'s whole sign-off run (SIGNOFF PASS, 29
-  checks), and the frozen `bac_top`'s timing with the mended shift SDC (all
-  timing checks passed; shift setup +3,919.4 ps at SS and hold +5.5 ps at
+  checks), and the frozen `bac_top`'s timing with the mended shift SDC
+  (commit e4f0dc3, all timing checks passed; shift setup +3,919.4 ps at SS and hold +5.5 ps at
   FF). The CI checks pass.
 - Open: a hold fix of the edit's own at the moved sinks, then one
   `make -j4 signoff` from a clean checkout at one commit, then
