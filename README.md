@@ -27,18 +27,17 @@ faults of release 1.1. The RTL, bench, constraints and checks of the change
 are in, but its layout is not finished:
 
 - Run eco_04, on a working build folder (the edit at commit 549cce7,
-  `runs/eco_04_repairs.rst`): `make`
-  rebuilt the frozen design, `make eco-frozen` found all ten frozen views
-  equal to release 1.1's, and the ECO's edit added 248 cells and routed
-  4,709 nets with no violation. The repair round then stopped on hold at 11
-  scan inputs next to the nine flops that the edit moves to the ungated
-  clock (worst -28.4 ps at FF), with `RSZ-3009` from the repair command. The
-  ECO'd top therefore has no final database, and `bac_top_eco` is not signed
-  off.
+  `runs/eco_04_repairs.rst`): `make` rebuilt the frozen design, `make eco-
+  frozen` found all ten frozen views equal to release 1.1's, and the ECO's
+  edit added 248 cells and routed 4,709 nets with no violation. The repair
+  round then stopped on hold at 11 scan inputs next to the nine flops that
+  the edit moves to the ungated clock (worst -28.4 ps at FF), with
+  `RSZ-3009` from the repair command. The ECO'd top therefore has no final
+  database, and `bac_top_eco` is not signed off.
 - Run there as well: `bac_slice`'s whole sign-off run (SIGNOFF PASS, 29
   checks), and the frozen `bac_top`'s timing with the mended shift SDC
-  (commit e4f0dc3, all timing checks passed; shift setup +3,919.4 ps at SS and hold +5.5 ps at
-  FF). The CI checks pass.
+  (commit e4f0dc3, all timing checks passed; shift setup +3,919.4 ps at SS
+  and hold +5.5 ps at FF). The CI checks pass.
 - Open: a hold fix of the edit's own at the moved sinks, then one
   `make -j4 signoff` from a clean checkout at one commit, then
   `signoff run --release` on `bac_slice`, `bac_top` and `bac_top_eco` and
