@@ -27,8 +27,8 @@ faults of release 1.1. The RTL, bench, constraints and checks of the change
 are in, but its layout is not finished:
 
 - Run eco_04, on a working build folder (the edit at commit 549cce7,
-  `runs/eco_04_repairs.rst`): `make` rebuilt the frozen design, `make eco-
-  frozen` found all ten frozen views equal to release 1.1's, and the ECO's
+  `runs/eco_04_repairs.rst`): `make` rebuilt the frozen design,
+  `make eco-frozen` found all ten frozen views equal to release 1.1's, and the ECO's
   edit added 248 cells and routed 4,709 nets with no violation. The repair
   round then stopped on hold at 11 scan inputs next to the nine flops that
   the edit moves to the ungated clock (worst -28.4 ps at FF), with
