@@ -12,8 +12,8 @@ odb = "build/bac_top_eco/6_final.odb"
 gds = "build/bac_top_eco/6_final.gds"
 
 # The ECO edits the frozen top's final database. Its goals are derived in
-# the plan, section Error counter ECO, from the change's size: 183 cells and
-# the 430 nets that they touch, and about 28 neighbouring nets cleared for
+# the plan, section Error counter ECO, from the change's size: 248 cells and
+# the 575 nets that they touch, and about 28 neighbouring nets cleared for
 # each new cell, as in the frozen top's own ECO rounds.
 [frozen]
 start = "build/bac_top/6_final.odb"
