@@ -1015,8 +1015,12 @@ repairs add these:
   ``rst_n`` pin, but their flops ran on the return and register gates, whose
   registered enables open in reset only one edge after the pin. These nine
   flops now run on the ungated clock, each moved to the ungated leaf whose
-  buffer is nearest to it (2 to 10 um away), and add no cell. Their inputs are
-  low whenever the gates are closed in operation. Opening the gates on the pin
+  buffer is nearest to it (2 to 10 um away), and add no cell in the edit.
+  Their inputs are low whenever the gates are closed in operation. They share
+  only the clock root with their scan neighbours on the gated trees, so the
+  derates of both branches count in full on the scan paths between them;
+  the repair round puts a hold cell at each of those scan inputs that lies
+  within its hold margin (13 in run eco_05). Opening the gates on the pin
   instead does not meet timing: the gates sit at the root and latch their
   enable about 25 ps after the source edge at SS, while ``rst_n`` may arrive
   444 ps after the mean flop edge, about 950 ps.

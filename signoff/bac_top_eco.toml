@@ -18,7 +18,18 @@ gds = "build/bac_top_eco/6_final.gds"
 [frozen]
 start = "build/bac_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the error counter change and the reset entry and pool limit repairs are one ECO on the routed top, release 1.1"
+except = [
+  "u_registers.reg_ack$_SDFF_PP0_",
+  "u_return.dec_valid[0]$_SDFF_PP0_",
+  "u_return.dec_valid[1]$_SDFF_PP0_",
+  "u_return.dec_valid[2]$_SDFF_PP0_",
+  "u_return.dec_valid[3]$_SDFF_PP0_",
+  "u_return.spill_valid[0]$_SDFF_PP0_",
+  "u_return.spill_valid[1]$_SDFF_PP0_",
+  "u_return.spill_valid[2]$_SDFF_PP0_",
+  "u_return.spill_valid[3]$_SDFF_PP0_",
+]
+reason = "the error counter change and the reset entry and pool limit repairs are one ECO on the routed top, release 1.1; the nine flops excepted from the clock tree move from the return and register gates' leaves to ungated leaves, so that they clear at the first edge of reset (DR-45)"
 
 [[goal]]
 figure = "cells_added"
