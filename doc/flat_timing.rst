@@ -7,7 +7,8 @@ levels' final netlists are read into one OpenSTA session, each slice instance
 is linked to the slice netlist and annotated with the slice SPEF, and the
 paths across the boundary are timed on their extracted wires and on both
 levels' clock trees. ``make top-flat-timing`` runs ``scripts/flat_timing.tcl``
-once for each mode.
+once for each mode on ``bac_top``, and ``make eco-flat-timing`` does the same
+on the ECO'd top ``bac_top_eco``.
 
 Setup
 -----
@@ -34,7 +35,8 @@ Results
 
 The tables and excerpts below are written by ``scripts/doc_tables``, and the
 comment on the first line of the included fragment names the run and commit.
-In this version they come from run top_14, the release run of version 1.1.
+In this version they come from run eco_05, the sign-off run of release 1.2:
+the ECO'd top ``bac_top_eco`` with release 1.1's slice.
 
 Each excerpt keeps the start and end of a path, the clock latency at launch
 and capture, the slice pins that it crosses, its check and its slack.
@@ -44,28 +46,28 @@ and capture, the slice pins that it crosses, its check and its slack.
 Reading the results
 -------------------
 
-For run top_14 (release 1.1):
+For run eco_05 (release 1.2):
 
 * Flat timing closes in ``func``: setup +8.4 ps at SS and hold +5.5 ps at FF,
-  with no failing endpoint. The worst setup path lies inside the slices
-  (``deq_bank_c6[2]`` to ``deq_read_c7``), the same path and slack as
-  in the slice's own sign-off. The top's own sign-off, with the slices as
-  models, measures +14.8 ps. The worst hold path is a scan hop inside the
+  with no failing endpoint. The worst setup path lies inside a slice
+  (``u_slice2``, ``deq_bank_c6[2]`` to ``deq_read_c7[46]``), at the slack of
+  the slice's own sign-off. The top's own sign-off, with the slices as
+  models, measures +11.5 ps. The worst hold path is a scan hop inside the
   return unit (``u_return.enq_queue_q[15]`` to ``enq_queue_q[34]``).
-* ``shift`` closes with hold +5.5 ps at FF and several nanoseconds of setup
-  margin.
+* ``shift`` closes with hold +5.5 ps at FF, on the same scan hop, and setup
+  +3,922.1 ps at SS. Shift times every register behind the clock gates
+  (review item DR-47), so its setup margin is smaller than the +5,556.2 ps
+  of release 1.1 (top_14).
 * Every path across the boundary meets setup and hold at both corners in both
   modes. The tightest bus figure is hold at FF, 40.6 ps on the request bus
-  and 41.6 ps on the return bus, against 11.4 ps on the return bus in
-  release 1.0.
+  and 41.8 ps on the return bus.
 * The tightest macro paths are setup into the record banks at SS (+28.5 ps)
-  and hold into the configuration banks at FF (+6.0 ps), estimates like every
+  and hold into the configuration banks at FF (+6.3 ps), estimates like every
   macro figure.
 
-The run is recorded in run record *Release 1.1: slice_17 and top_14, one make
-signoff from a clean checkout*. The per-instance slack of each slice port
-group is given in
-*Niesen-BAC slice port budgets*.
+The run is recorded in run record *ECO 05: the repairs of release 1.2
+closed, sign-off of all three levels*. The per-instance slack of each slice
+port group is given in *Niesen-BAC slice port budgets*.
 
 Not covered
 -----------

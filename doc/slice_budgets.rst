@@ -11,8 +11,9 @@ placements (*Niesen-BAC plan*, section Slice port budgets).
 
 The tables below are written by ``scripts/doc_tables``. The comment on the
 first line of the included fragment names the run and commit that they come
-from. In this version that is run top_14, the release run of version 1.1,
-whose reports ``make doc-tables`` read.
+from. In this version that is run eco_05, the sign-off run of release 1.2
+(the ECO'd top ``bac_top_eco`` with release 1.1's slice), whose reports
+``make doc-tables`` read.
 
 Budgets
 -------
@@ -91,37 +92,36 @@ modes.
 Reading the tables
 ------------------
 
-For run top_14 (release 1.1):
+For run eco_05 (release 1.2):
 
 * The top keeps to every budget at all four placements, and
-  ``make check-slice-budgets`` passes. The request bus takes 205.2 to
-  295.7 ps of its 320 ps, the most on the far slices (``u_slice1``,
-  ``u_slice3``), the control pins up to 279.6 ps, and the return bus up to
-  248.8 ps of its 260 ps (``u_slice1``, 11.2 ps inside). At FF every input
+  ``make check-slice-budgets`` passes. The request bus takes 205.3 to
+  297.9 ps of its 320 ps, the most on the far slices (``u_slice1``,
+  ``u_slice3``), the control pins up to 284.3 ps, and the return bus up to
+  246.1 ps of its 260 ps (``u_slice1``, 13.9 ps inside). At FF every input
   arrives 20.5 ps or more after the mean edge, and no return output must
-  hold past it: the top needs them held to 13.0 ps before the edge at the
+  hold past it: the top needs them held to 13.5 ps before the edge at the
   latest, against the 25 ps after it that the budget allows.
-* Release 1.0 (run top_11) failed the check: the request bus took up to
-  480.8 ps, because each ``req_now`` bit was one net to all four slices, and
-  at FF the top asked the return outputs of ``u_slice0`` to hold 63.4 ps
-  after the mean edge. Each slice now has its own copy of the ``now``
-  counter, and the top is laid out against budget views of the slice
-  (*Niesen-BAC plan*, section Slice port budgets).
-* The tightest hop in flat timing is a scan hop into ``u_slice3`` at FF, with
-  12.2 ps of hold in ``shift``; on the buses it is the return bus into the
-  top at FF, with 41.6 ps of hold on ``u_slice2``.
+* Each slice takes ``req_now`` from its own copy of the ``now`` counter, and
+  the top is laid out against budget views of the slice (*Niesen-BAC plan*,
+  section Slice port budgets). The latest request pins of ``u_slice1`` and
+  ``u_slice3`` at SS are ``req_now`` bits.
+* The tightest hop across the boundary in flat timing is a scan hop into
+  ``u_slice3`` at FF, with 17.7 ps of hold in both modes. On the buses it is
+  the request bus into ``u_slice0`` at FF, with 40.6 ps of hold.
 * Read at the first buffer inside each slice, the four ``clk`` pins arrive
-  within 16.2 ps of each other at SS, 18.7 ps at TT and 20.4 ps at FF. The
+  within 15.5 ps of each other at SS, 16.4 ps at TT and 18.4 ps at FF. The
   latency table asks for 10 ps at SS (*Niesen-BAC plan*, section Latency
   table), so this is a miss, open as review item DR-40. The budgets count
   from each instance's own mean flop edge, so they hold with it.
-* The skew over both levels is 78.7 ps at SS, within its 100 ps limit.
+* The skew over both levels is 78.2 ps at SS, within its 100 ps limit.
 
 Regenerating
 ------------
 
-After ``make signoff`` (or at least both whole sign-off runs,
-``make top-flat-timing`` and ``make checks``), ``make doc-tables
-DOC_RUN=top_NN`` writes the fragments again. The generator stops without
-writing anything when a report or a section of it is missing, when a line does
-not parse, or when a report is older than the final netlists.
+After ``make signoff`` (or at least the whole sign-off runs of the slice
+and the ECO'd top, ``make eco-flat-timing`` and ``make checks``), ``make
+doc-tables DOC_RUN=eco_NN`` (or ``top_NN``) writes the fragments again. The
+generator stops without writing anything when a report or a section of it is
+missing, when a line does not parse, or when a report is older than the final
+netlists.
