@@ -428,7 +428,9 @@ figures, and the records of those runs are in ``runs/``.
        budgets count from its own mean flop edge, so they hold with the
        spread.
      - Run top_14: skew over both levels 78.7 ps at SS (limit 100), every
-       slice budget met, flat timing closed. Open.
+       slice budget met, flat timing closed. The ECO of release 1.2 keeps the
+       tree: in run eco_05 the pins arrive 15.4 ps apart and the skew is
+       78.2 ps. Open.
    * - DR-41
      - The TT Liberty view of ``bac_top`` gives ``clk`` a rising maximum
        clock tree path of 175.0 ps, where the latest rising clock pin
@@ -517,8 +519,9 @@ figures, and the records of those runs are in ``runs/``.
        and an acknowledge that were never asked for.
      - serious
      - The nine flops run on the ungated clock (ECO of release 1.2, plan,
-       section Error counter ECO). The ECO's repair round does not pass yet
-       (run eco_04).
+       section Error counter ECO), and the repair round puts a hold cell at
+       each of the 13 scan inputs next to them that missed or came within
+       5 ps of hold. Signed off in run eco_05.
      - ``make check-reset-entry`` (Icarus from that state; the frozen RTL
        fails with ``dec_valid`` 1111 in cycle 2), and ``test=reset``, whose
        first reset starts at edge 1 from a random start (Verilator seed 3,
@@ -599,8 +602,10 @@ figures, and the records of those runs are in ``runs/``.
        twins, with every start cell locked, and the edit and repair stages
        fail if a start cell moved.
      - Sign-off's ``frozen`` check and goals of ``bac_top_eco``, run
-       eco_02: 183 cells added, none removed or moved, 8 swapped to their
-       SLVT twins, 3,010 nets rerouted against a goal of 5,600.
+       eco_05: 261 cells added, none removed or moved, 63 swapped to their
+       SLVT twins, 4,915 nets rerouted against a goal of 7,600, and the
+       clock tree unchanged but for the nine flops of DR-45, which the
+       check's exception list names.
    * - EC-4
      - Release 1.0's rebuild gave GDS files that differ only in the dates of
        their headers, so the rebuilt frozen top cannot be matched to its

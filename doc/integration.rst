@@ -9,14 +9,17 @@ a strip along the west edge, and four instances of the hardened partition
 What the ports carry is specified in *Niesen-BAC interface*, and the
 structure, clocking and budgets in *Niesen-BAC plan*.
 
-The figures below come from the release run of version 1.1, runs top_14 for
-the top and slice_17 for the slice (built from commit 9d4f1a5), which rebuilt
-both levels with one ``make signoff`` from a clean checkout and signed both
-levels off; the release bars of ``signoff run --release`` pass on both. The
-slice is unchanged from release 1.0 (slice_15, slice_16 and slice_17 are the
-same databases byte for byte). The top's outline and pins are those of top_10:
-every pin box of the final database is the same, and so is the number of
-supply wire shapes. Where a section names top_10, its figures hold for top_14.
+The figures below are release 1.2's: run eco_05 for the top (commit
+ef75411), which is release 1.1's top (run top_14) with one ECO, and run
+slice_17 for the slice. One ``make signoff`` at that commit signed off the
+slice, release 1.1's top and the ECO'd top, and the release bars of
+``signoff run --release`` pass on all three. The slice is unchanged from release
+1.0 (slice_15, slice_16 and slice_17 are the same databases byte for byte).
+The top's outline and pins are those of top_10: every pin box of the final
+database is the same, and so is the number of supply wire shapes, and
+sign-off's frozen check finds no change to ports, pins, outline or placement
+between top_14 and eco_05. Where a section names top_10, its figures hold for
+eco_05.
 Every timing and power figure rests on the abstract SRAM views, which
 have one typical timing view, and is an estimate.
 
@@ -160,44 +163,44 @@ Every port budget counts from the mean arrival of the clock at the top's
 registers, as though the parent's register on the other side of the port took
 the same edge. The parent's clock tree must therefore reach ``clk`` earlier
 than the registers that face the unit's ports, by the mean arrival in the
-table below (476.2 ps at SS). The Liberty views carry the earliest and latest
+table below (476.6 ps at SS). The Liberty views carry the earliest and latest
 clock arrival as the clock tree path arcs of ``clk``, for a parent tree that
 balances against them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top_14)
+   * - Figure (eco_05)
      - SS
      - TT
      - FF
    * - Mean arrival at the top's registers
      - 476.6 ps
-     - 353.1 ps
-     - 280.6 ps
+     - 353.0 ps
+     - 280.5 ps
    * - Clock tree path of ``clk`` in the Liberty view, min and max, rising
-       (the min is a slice ``clk`` pin; the min is short, see Known limits)
-     - 205.4, 507.1 ps
-     - 150.2, 175.0 ps (both short, see Known limits)
-     - 118.2, 308.5 ps
+       (the min is a slice ``clk`` pin with the slice's own tree)
+     - 422.5, 507.2 ps
+     - 313.9, 374.2 ps
+     - 251.3, 307.9 ps
    * - Every flop and macro clock pin of both levels, earliest to latest
-     - 435.1 to 513.8 ps
-     - 323.5 to 388.4 ps
-     - 258.8 to 315.5 ps
+     - 434.7 to 512.9 ps
+     - 323.1 to 385.8 ps
+     - 258.6 to 313.3 ps
    * - Skew over both levels (limit 100 ps)
-     - 78.7 ps
-     - 64.9 ps
-     - 56.7 ps
+     - 78.2 ps
+     - 62.7 ps
+     - 54.8 ps
    * - Slice ``clk`` pins
-     - 215.4 to 231.1 ps
+     - 215.0 to 230.4 ps
      - not read
-     - 123.1 to 142.9 ps
+     - 122.9 to 140.7 ps
 
 The means at SS and FF and the slice pins come from the flow's final report,
 the TT mean from the sign-off run's port skew check, the Liberty figures from
 the hand-off views, and the spread and skew from ``make check-insertion``. The
-largest insertion, 513.8 ps at SS, is within the 595 ps limit. The four
-slice ``clk`` pins arrive 15.7 ps apart at SS, against the 10 ps of the plan's
+largest insertion, 512.9 ps at SS, is within the 595 ps limit. The four
+slice ``clk`` pins arrive 15.4 ps apart at SS, against the 10 ps of the plan's
 latency table; the slice budgets and flat timing hold with it.
 
 Reset and initialization
@@ -293,7 +296,7 @@ sees the top grid's drop to the slice supply pins plus the slice grid's own.
    * - ``bac_top``
      - 2.5%
      - 1.71% (``VSS``), 1.55% (``VDD``)
-     - top_14
+     - eco_05
    * - ``bac_slice``
      - 0.5%
      - 0.378% (``VSS``), 0.348% (``VDD``)
@@ -301,7 +304,7 @@ sees the top grid's drop to the slice supply pins plus the slice grid's own.
 
 The analysis takes 3 mW for each 1R1W and 2 mW for each single-port SRAM, and
 draws each slice's current at its M6 supply pins. The workload run of the
-top's sign-off (top_14) gave 268.4 mW for the unit at TT, 257.5 mW of which
+top's sign-off (eco_05) gave 268.5 mW for the unit at TT, 257.5 mW of which
 it counts as macro power. At 0.70 V that is about 383 mA per rail.
 
 Hand-off views
@@ -363,22 +366,22 @@ Results
    :header-rows: 1
 
    * - Result (estimates)
-     - top_14
+     - eco_05
    * - Flat timing, ``func``, setup at SS
      - +8.4 ps, no failing endpoint
    * - Flat timing, ``func`` and ``shift``, hold at FF
      - +5.5 ps, no failing endpoint
    * - Flat timing, ``shift``, setup at SS
-     - +5,556.2 ps
+     - +3,922.1 ps, every register and SRAM clock pin timed
    * - Request bus into the slices
-     - +360.6 ps setup at SS, +40.6 ps hold at FF
+     - +359.1 ps setup at SS, +40.6 ps hold at FF
    * - Return bus out of the slices
-     - +252.7 ps setup at SS, +41.6 ps hold at FF
+     - +254.1 ps setup at SS, +41.8 ps hold at FF
    * - Slice port budgets, the top's use
-     - request 295.7 of 320 ps, return 248.8 of 260 ps at SS, no hold past
+     - request 297.9 of 320 ps, return 246.1 of 260 ps at SS, no hold past
        the mean edge at FF (*Niesen-BAC slice port budgets*)
    * - Idle power, standard cells
-     - 3.850 of 32.667 mW at full load, 11.8% (limit 15%)
+     - 3.874 of 32.678 mW at full load, 11.9% (limit 15%)
 
 Flat timing reads both levels' final netlists and SPEF with all four slices
 placed, and is described in *Niesen-BAC flat timing*. The idle figure is the
@@ -390,10 +393,8 @@ Release 1.2
 -----------
 
 Release 1.2 changes the top alone, by one ECO on release 1.1's routed
-database. It is not released: the ECO's repair round stops on hold at the
-clock sinks that it moves (run eco_04), so the ECO'd top has no final
-database and its views do not exist yet. The hand-off of record is release
-1.1's. What changes for integration:
+database (run eco_05). ``make handoff`` hands the ECO'd top over as
+``bac_top``. What changes for integration:
 
 * ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``DEQ_ERRORS`` are read/write
   and stop at 0xFFFFFFFF (*Niesen-BAC interface*, section Register port).
@@ -409,14 +410,16 @@ database and its views do not exist yet. The hand-off of record is release
 * The shift SDC holds scan enable at the scan flops, so ``clk`` reaches every
   register in ``shift`` (DR-47, see Hand-off views).
 * Outline, pins, the clock tree's cells and the scan chains are release
-  1.1's; nine flops moved from gated clock leaves to ungated ones. The LEF
-  and the func SDC are the same files. The netlist, GDS, SPEF, Liberty views
-  and shift SDC are new. The register port's timing, the other registers and
+  1.1's; nine flops moved from gated clock leaves to ungated ones, and 13
+  hold cells stand at the scan inputs next to them. The LEF is the same
+  file. The func SDC gives the same budgets, counted from another register
+  (``deq_lane[1].u_lane.slot_data[1]``), the one nearest the ECO'd top's
+  mean arrival. The netlist, GDS, SPEF, Liberty views and shift SDC are
+  new. The register port's timing, the other registers and
   every port are unchanged.
 * The Liberty views give ``clk`` the tree's clock tree paths at every
-  corner, with the slice's own tree counted (DR-41). Run eco_02, the error
-  counter ECO alone, gave, rising: 422.6 to 506.7 ps at SS, 314.1 to 376.4 ps
-  at TT and 251.5 to 308.6 ps at FF.
+  corner, with the slice's own tree counted (DR-41); section Clock gives
+  them.
 
 Known limits
 ------------
@@ -424,9 +427,13 @@ Known limits
 * The SRAMs are ASAP7 platform abstracts with one typical timing view, which
   timing derates by 10%. Every timing and power figure here is an estimate,
   and the platform has no layout for them.
-* Release 1.1 is signed off from one ``make signoff`` on a clean checkout
-  (runs slice_17 and top_14). The hand-off views of that run are listed with
-  their SHA-256 in the project's hand-off manifest.
+* Release 1.2 is signed off from one ``make signoff`` at commit ef75411 on a
+  build folder whose frozen stages had been rebuilt from empty at commit
+  549cce7 and were reused, since their inputs' content is unchanged (run
+  eco_05). No run from a clean checkout of release 1.2 has finished. The
+  hand-off views of that run are listed with their SHA-256 in the project's
+  hand-off manifest. Release 1.1 was signed off from one ``make signoff`` on
+  a clean checkout (runs slice_17 and top_14).
 * The Liberty views of release 1.1 give ``clk`` clock tree paths that leave a
   slice's own tree out wherever a slice ``clk`` pin is the earliest or latest
   sink: every minimum (rising 205.4, 150.2 and 118.2 ps at SS, TT and FF,
@@ -443,10 +450,11 @@ Known limits
   understate the slice's clock latency by 9.8, 8.1 and 6.6 ps at SS, TT and
   FF against the 29 to 33 ps that the top delivers (DR-44). The top's views
   inherit it wherever a slice ``clk`` pin is their earliest or latest sink:
-  at TT the latest clock pin of the flat design is 388.4 ps, against 376.4 ps
+  at TT the latest clock pin of the flat design is 385.8 ps, against 374.2 ps
   in release 1.2's view.
-* The four slice ``clk`` pins arrive 15.7 ps apart at SS, against the plan's
-  10 ps (8.7 ps at the tree stage; the routed wires of ``u_slice1``'s clock
+* The four slice ``clk`` pins arrive 15.4 ps apart at SS, against the plan's
+  10 ps (8.7 ps at the tree stage of release 1.1's top, whose tree the ECO
+  keeps; the routed wires of ``u_slice1``'s clock
   chain carry more capacitance than the placement estimate on which the tree
   was balanced, and arrive later).
 * ``bac_slice`` passed its whole sign-off run (slice_17).

@@ -343,6 +343,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 248 cells added, 4,709 nets rerouted
+   * - :doc:`eco_05_repairs_closed`
+     - ``bac_top_eco``
+     - ECO with the three repairs of release 1.2 to GDS, 13 hold cells at the scan inputs next to the moved clock sinks, sign-off of all three levels
+     - +11.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 33440 (85.2%), 261 cells added, 4,915 nets rerouted
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

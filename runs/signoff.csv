@@ -39,7 +39,7 @@ bac_top,period_ns,0.889
 bac_top,power_mw,268.441
 bac_top,setup_slack_ns,0.01475
 bac_top,synth_cells,24333
-bac_top,timed_endpoints,15688
+bac_top,timed_endpoints,15696
 bac_top,wire_length_um,273478
 bac_top_eco,bench_cycles,5864
 bac_top_eco,bench_decisions_per_cycle,2.429
@@ -50,15 +50,15 @@ bac_top_eco,bench_idle_end_ns,5219.4
 bac_top_eco,bench_idle_start_ns,3884.4
 bac_top_eco,bench_latency_cycles_max,12
 bac_top_eco,bench_latency_cycles_min,11
-bac_top_eco,cell_area_um2,3995.65
+bac_top_eco,cell_area_um2,4002.4
 bac_top_eco,core_area_um2,39230.2
 bac_top_eco,die_area_um2,40111.6
 bac_top_eco,excepted_endpoints,0
 bac_top_eco,exceptions,2
-bac_top_eco,hold_slack_ns,0.005413
+bac_top_eco,hold_slack_ns,0.005459
 bac_top_eco,period_ns,0.889
-bac_top_eco,power_mw,268.445
-bac_top_eco,setup_slack_ns,0.014821
-bac_top_eco,synth_cells,24063
-bac_top_eco,timed_endpoints,15688
-bac_top_eco,wire_length_um,275658
+bac_top_eco,power_mw,268.458
+bac_top_eco,setup_slack_ns,0.011471
+bac_top_eco,synth_cells,23997
+bac_top_eco,timed_endpoints,15696
+bac_top_eco,wire_length_um,277131

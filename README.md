@@ -10,7 +10,7 @@ register port. It surrounds four instances of the hardened partition
 `bac_slice`, each of which owns 1,024 queues as SEC-DED records in eight 128x64
 1R1W SRAMs. The design runs on one clock at 889 ps (1.125 GHz) in ASAP7.
 
-![bac_top after routing (run top_14, release 1.1): the strip logic (orange) and configuration banks (brown) on the west, four slices (light blue, their logic mid blue, record banks dark blue), the spine and vertical channel (light green) with their top cells (green), buses grey, pins red; supply straps left out](runs/bac_top.png)
+![bac_top after routing and the ECO (run eco_05, release 1.2): the strip logic (orange) and configuration banks (brown) on the west, four slices (light blue, their logic mid blue, record banks dark blue), the spine and vertical channel (light green) with their top cells (green), buses grey, pins red; supply straps left out](runs/bac_top.png)
 
 The specification is in `doc/`: the plan with its sizes, floorplan and clocking
 (`doc/plan.rst`), the ports, buses, registers and ordering rules
@@ -23,28 +23,29 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 Release 1.2 is release 1.1's top with one ECO (*Niesen-BAC plan*, section
 Error counter ECO). It makes the three error counters `ECC_CORRECTED`,
 `ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, and mends three
-faults of release 1.1. The RTL, bench, constraints and checks of the change
-are in, but its layout is not finished:
+faults of release 1.1. It is built from commit ef75411 (run eco_05,
+`runs/eco_05_repairs_closed.rst`):
 
-- Run eco_04, on a working build folder (the edit at commit 549cce7,
-  `runs/eco_04_repairs.rst`): `make` rebuilt the frozen design,
-  `make eco-frozen` found all ten frozen views equal to release 1.1's, and the ECO's
-  edit added 248 cells and routed 4,709 nets with no violation. The repair
-  round then stopped on hold at 11 scan inputs next to the nine flops that
-  the edit moves to the ungated clock (worst -28.4 ps at FF), with
-  `RSZ-3009` from the repair command. The ECO'd top therefore has no final
-  database, and `bac_top_eco` is not signed off.
-- Run there as well: `bac_slice`'s whole sign-off run (SIGNOFF PASS, 29
-  checks), and the frozen `bac_top`'s timing with the mended shift SDC
-  (commit e4f0dc3, all timing checks passed; shift setup +3,919.4 ps at SS
-  and hold +5.5 ps at FF). The CI checks pass.
-- Open: a hold fix of the edit's own at the moved sinks, then one
-  `make -j4 signoff` from a clean checkout at one commit, then
-  `signoff run --release` on `bac_slice`, `bac_top` and `bac_top_eco` and
-  `make handoff-record`. Until then the hand-off of record is release 1.1's,
-  and the targets table below gives its figures. Runs eco_02 and eco_03
-  built the error counter ECO alone (`runs/eco_02_error_counters.rst`,
-  `runs/eco_03_clean_rebuild.rst`).
+- One `make -j4 signoff` at ef75411 gave SIGNOFF PASS on `bac_slice`, the
+  frozen `bac_top` and the ECO'd top `bac_top_eco`, and passed flat timing in
+  both modes, the hand-off views and `make checks`. The ECO added 261 cells,
+  moved or removed none and rerouted 4,915 nets; the targets table below
+  gives its figures.
+- `signoff run --release` then passed on all three (SIGNOFF PASS, with the
+  locked limits and the recorded figures compared), and `make handoff`
+  wrote the views listed in `runs/handoff_manifest.tsv`, where the ECO'd top
+  is handed over as `bac_top`.
+- The run used the working build folder of run eco_04, in which the frozen
+  design had been rebuilt from an empty folder at commit 549cce7
+  (`make eco-frozen`: all ten frozen views equal to release 1.1's). Its
+  stages were reused because their inputs' content is unchanged at ef75411.
+  A `make -j4 signoff` from a clean checkout of ef75411, started beside it,
+  had not finished when this README was written, so release 1.2 has no
+  finished clean-checkout run.
+- Run eco_04 (`runs/eco_04_repairs.rst`) stopped at the repair round on hold
+  next to the nine moved clock sinks; eco_05 puts a hold cell at each of
+  those scan inputs. Runs eco_02 and eco_03 built the error counter ECO
+  alone (`runs/eco_02_error_counters.rst`, `runs/eco_03_clean_rebuild.rst`).
 
 Release 1.1 is built from commit 9d4f1a5 (runs slice_17 and top_14,
 `runs/release_1_1.rst`), with SIGNOFF PASS on both levels and both release
@@ -75,11 +76,12 @@ What changes in release 1.2 (review items in `doc/design_review.rst`):
   fails on release 1.1's shift SDC, which is kept for the frozen top's
   hand-off view alone.
 - The RTL and bench changes are the patches in `eco/`, which `make
-  eco-sources` applies to a copy; `rtl/` and `tb/` stay as frozen. The ECO
-  adds 248 cells to the frozen final database with every start cell locked,
-  removes or moves none, and moves nine clock sinks (EC-3); its repair round
-  does not pass yet. The hand-off
-  takes the ECO'd top in place of the frozen one (EC-5). Its Liberty views
+  eco-sources` applies to a copy; `rtl/` and `tb/` stay as frozen. The ECO's
+  edit adds 248 cells to the frozen final database with every start cell
+  locked, removes or moves none, and moves nine clock sinks (EC-3); its repair
+  round adds a hold cell at each of the 13 scan inputs next to those sinks
+  that missed or came within 5 ps of hold. The hand-off takes the ECO'd top
+  in place of the frozen one (EC-5). Its Liberty views
   carry the tree's clock tree paths at every corner (DR-41,
   `runs/top_14_views.rst`).
 - `make formal` proves the SEC-DED checker at all 64 positions (DR-43) and
@@ -87,10 +89,10 @@ What changes in release 1.2 (review items in `doc/design_review.rst`):
 
 Open, and listed:
 
-- The ECO's repair round and everything after it, as above.
-- The four slice `clk` pins arrive 15.7 ps apart at SS, against the plan's
-  10 ps (DR-40). The ECO keeps the frozen clock tree, so 1.2 has the same
-  spread.
+- A `make -j4 signoff` of release 1.2 from a clean checkout, as above.
+- The four slice `clk` pins arrive 15.4 ps apart at SS in release 1.2
+  (15.7 ps in 1.1), against the plan's 10 ps (DR-40). The ECO keeps the
+  frozen clock tree.
 - The worst flop clock pin slew is 46.5 ps at TT, within the 60 ps limit; a
   leaf buffer drives 88 um of M2 to a flop 80 um from its cluster (DR-42).
   The fix changes the frozen tree.
@@ -109,44 +111,45 @@ Open, and listed:
 Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
 slice port budgets (`doc/slice_budgets.rst`), flat timing
 (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
-were written by `make doc-tables` from run top_14; the target now reads the
-ECO'd top's reports, for the release run of 1.2.
+were written by `make doc-tables` from run eco_05 (commit ef75411), from the
+ECO'd top's reports.
 
 Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
-24,333 (23,724 in release 1.0, before the slice counters), against the first
+24,333 in release 1.1 and 23,997 with the ECO's patched RTL (23,724 in
+release 1.0, before the slice counters), against the first
 estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
 
-Release 1.1's figures (runs slice_17 and top_14).
+Release 1.2's figures: the slice of release 1.1 (run slice_17, unchanged since release 1.0) and the ECO'd top (run eco_05, commit ef75411).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock at SS, slice | 889 ps | WNS +8.4 ps, TNS 0, routed and extracted | slice_17 |
-| Clock at SS, top | 889 ps | WNS +14.8 ps, TNS 0, routed and extracted | top_14 |
+| Clock at SS, top | 889 ps | WNS +11.5 ps, TNS 0, routed and extracted | eco_05 |
 | Hold, slice | 0 ps after 8 ps uncertainty | worst +7.8 ps at FF | slice_17 |
-| Hold, top | 0 ps after 8 ps uncertainty | worst +5.5 ps at FF | top_14 |
-| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +5.5 ps at FF; `shift`: setup +5.6 ns, hold +5.5 ps; request bus +360.6 ps setup at SS, return bus +41.6 ps hold at FF | top_14 |
-| Insertion delay | 595 ps | 513.8 ps at SS, flat over both levels | top_14 |
-| Skew over both levels | 100 ps | 78.7 ps at SS, 56.7 ps at FF, 64.9 ps at TT | top_14 |
-| Slice `clk` pins | one arrival within 10 ps (plan) | 215.4 to 231.1 ps at SS (15.7 ps), a miss (DR-40) | top_14 |
-| Clock pin slew | 60 ps at TT | top: worst 46.5 ps at TT over 3,443 flop clock pins (sign-off); inside the tree up to 98.4 ps at SS at a leaf buffer input, which no limit covers | top_14 |
-| Macro clock pin slew, flat | 60 ps at TT | worst 55.0 ps over the 68 SRAM clock pins (u_slice0/u_bank7), flops 46.5 ps, `make check-clock-slew` | top_14 |
-| Slice port budgets, top's use | inputs 320 ps late and 0 ps early, outputs 260 ps late and -25 ps early | request 295.7 ps (u_slice3), control 279.6 ps (u_slice1), return 248.8 ps (u_slice1) at SS; at FF every input arrives 20.5 ps or more after the mean edge and no return output must hold past it; release 1.0 took 480.8 ps and 271.1 ps and asked 63.4 ps of hold | top_14 |
-| Scan chains, flat | a pattern through every chain | 8 chains, 7,235 flops, no mismatch | top_14 |
-| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | top_14 |
-| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.49% | slice_17, top_14 |
-| SLVT share | at most 32% of cells | slice 0.24%, top 15.87% | slice_17, top_14 |
-| Idle power | at most 15% of full load | 11.8% (standard cells 3.850 of 32.667 mW, from the workload run on the final netlists with parasitics) | top_14 |
+| Hold, top | 0 ps after 8 ps uncertainty | worst +5.5 ps at FF | eco_05 |
+| Flat timing, both modes | closes at SS and FF | `func`: setup +8.4 ps at SS, hold +5.5 ps at FF; `shift`: setup +3.9 ns, hold +5.5 ps, every register and SRAM clock pin reached; request bus +359.1 ps setup at SS, return bus +41.8 ps hold at FF | eco_05 |
+| Insertion delay | 595 ps | 512.9 ps at SS, flat over both levels | eco_05 |
+| Skew over both levels | 100 ps | 78.2 ps at SS, 54.8 ps at FF, 62.7 ps at TT | eco_05 |
+| Slice `clk` pins | one arrival within 10 ps (plan) | 215.0 to 230.4 ps at SS (15.4 ps), a miss (DR-40) | eco_05 |
+| Clock pin slew | 60 ps at TT | top: worst 46.5 ps at TT over 3,443 flop clock pins (sign-off); inside the tree up to 98.4 ps at SS at a leaf buffer input, which no limit covers | eco_05 |
+| Macro clock pin slew, flat | 60 ps at TT | worst 55.0 ps over the 68 SRAM clock pins (u_slice0/u_bank7), flops 46.5 ps, `make check-clock-slew` | eco_05 |
+| Slice port budgets, top's use | inputs 320 ps late and 0 ps early, outputs 260 ps late and -25 ps early | request 297.9 ps (u_slice1), control 284.3 ps (u_slice1), return 246.1 ps (u_slice1) at SS; at FF every input arrives 20.5 ps or more after the mean edge and no return output must hold past it; release 1.0 took 480.8 ps and 271.1 ps and asked 63.4 ps of hold | eco_05 |
+| Scan chains, flat | a pattern through every chain | 8 chains, 7,235 flops, no mismatch | eco_05 |
+| Reset, four-state | no control output unknown after reset | every control output known in 400 cycles | eco_05 |
+| Hold buffers | below 10% of cell area per level | slice 2.22%, top 2.47% | slice_17, eco_05 |
+| SLVT share | at most 32% of cells | slice 0.24%, top 16.27% | slice_17, eco_05 |
+| Idle power | at most 15% of full load | 11.9% (standard cells 3.874 of 32.678 mW, from the workload run on the final netlists with parasitics) | eco_05 |
 | Slice utilization | 52% | 52.5% as routed | slice_17 |
 | Slice outline | 1:1 to 1.3:1, at most 7,050 um² | 95.04 x 73.44 um (1.294:1), 6,979.7 um² | slice_17 |
-| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,112 um², spine 11.88 um, channel 12.00 um | top_14 |
-| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_17, top_14 |
+| Top outline, channels | about 1.5:1, at most 12 um, at most 40,200 um² | 249.26 x 160.92 um (1.549:1), 40,112 um², spine 11.88 um, channel 12.00 um | eco_05 |
+| Static IR drop | 3% shared: slice 0.5%, top 2.5% | slice 0.378% (VSS), 0.348% (VDD); top 1.71% (VSS), 1.55% (VDD) | slice_17, eco_05 |
 | Decisions per cycle | at least 1.5 | 2.429 | bench test=workload |
 | Dequeues per cycle | at least 1.5 | 2.378 | bench test=workload |
 | Decision latency | at most 12 cycles | 11 uncontended, 12 when a sweep slot competes | bench test=latency |
-| Coverage | 90% of lines and branches | top 100% / 98.99%, slice 100% / 100% | signoff coverage, top_14, slice_17 |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; slice 29 of 30, 19 of 20 (release 1.0: 26, 17; 28, 19) | signoff mutants, top_14, slice_17 |
+| Coverage | 90% of lines and branches | top 100% / 99.03%, slice 100% / 100% | signoff coverage, eco_05, slice_17 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; slice 29 of 30, 19 of 20 (release 1.0: 26, 17; 28, 19) | signoff mutants, eco_05, slice_17 |
 
 ## Building and testing
 
