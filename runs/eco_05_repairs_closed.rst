@@ -159,7 +159,11 @@ Misses and what was not run
   chosen on the edit's extraction. Sign-off's worst hold at FF, +5.5 ps, is
   the frozen top's own worst path (``u_return.enq_queue_q[15]`` to the scan
   input of ``u_return.enq_queue_q[34]``), as in top_14. Hold at SS fell from
-  +20.4 to +14.9 ps in flat timing; the path was not read.
+  +20.4 to +14.9 ps in flat timing, on a scan path into one of the moved
+  flops (``u_return.enq_depth_q[57]`` to the scan input of
+  ``u_return.dec_valid[1]``, through the frozen top's hold buffer
+  ``hold8058``), which the repair round left alone since it lies outside
+  its 5 ps margin.
 * This is not a clean-checkout run: the frozen stages come from run eco_04
   at commit 549cce7, reused because their inputs' content is unchanged at
   ef75411. The clean-checkout run of ef75411 was not finished here.

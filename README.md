@@ -176,7 +176,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; about 4 h 5 min with `-j4` on 15 cores (run eco_03: 3 h 7 min to the frozen top's GDS, 35 minutes of ECO stages, then the ECO's sign-off run of about 27 minutes), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; about 4 h 5 min with `-j4` on 15 cores (run eco_03: 3 h 7 min to the frozen top's GDS, 35 minutes of ECO stages, then the ECO's sign-off run of about 27 minutes; 46 minutes in run eco_05, where every layout stage was up to date), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make eco-final-report` | the ECO (error counters and the repairs) on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
 | `make eco-frozen` | the rebuilt frozen top and slice against release 1.1's manifest and GDS records, after its bad case |
 | `make eco-handoff` | the ECO'd top's GDS, LEF, Liberty, netlist, SPEF and SDCs; `make handoff` hands them over as `bac_top.*` |
