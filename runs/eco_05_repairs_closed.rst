@@ -23,20 +23,23 @@ What was run
 Every stage of the frozen design and the ECO's edit were up to date by the
 content of their inputs, so ``make`` reused them from run eco_04: the repair
 round was the first stage that ran again. A clean checkout of ef75411 with an
-empty build folder was started beside these runs at a lower priority; it had
-not reached the ECO when this record was written.
+empty build folder was started beside these runs at 08:57 (at a lower
+priority until 10:45); it had not reached the ECO when this record was
+written.
 
 Repair round
 ------------
 
-The first start stopped as in run eco_04 (``RSZ-3009`` in
-``repair_timing -hold``). The new section before it takes the hold paths
-that start or end at one of the nine moved flops and end at a scan input,
-and places an ``HB4xp67`` (a miss over 5 ps) or an ``HB2xp67`` at that
-input, next to its flop. The second start passed the limit of
-``find_timing_paths -slack_max`` in seconds where it takes ps, and so also
-took endpoints of the frozen top away from the moved flops; it was stopped.
-The third gave:
+The new section before ``repair_timing -hold`` places an ``HB4xp67`` (a
+miss over 5 ps) or an ``HB2xp67`` at a scan input, next to its flop. The
+first start passed the slack limit of ``find_timing_paths -slack_max`` in
+seconds where it takes ps, so it took the 11 violators only; the repair
+command then stopped again with ``RSZ-3009``, on ``u_registers.reg_rdata[30]``,
+whose scan output reaches ``reg_ack`` within the 5 ps margin. The second start
+took every scan input within 10 ps, also endpoints of the frozen top far
+from the moved flops, and was stopped. The third takes only paths that
+start or end at one of the nine moved flops, end at a scan input and lie
+within 5 ps of hold. The third gave:
 
 ::
 
