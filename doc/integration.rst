@@ -13,8 +13,11 @@ The figures below are release 1.2's: run eco_05 for the top (commit
 ef75411), which is release 1.1's top (run top_14) with one ECO, and run
 slice_17 for the slice. One ``make signoff`` at that commit signed off the
 slice, release 1.1's top and the ECO'd top, and the release bars of
-``signoff run --release`` pass on all three. The slice is unchanged from release
-1.0 (slice_15, slice_16 and slice_17 are the same databases byte for byte).
+``signoff run --release`` pass on all three. The release run eco_06, one
+``make signoff`` from a clean checkout of commit a5a0edc, built the same
+databases, netlists, Liberty, LEF and SDC views byte for byte and signed off
+all three again. The slice is unchanged from release 1.0 (slice_15,
+slice_16 and slice_17 are the same databases byte for byte).
 The top's outline and pins are those of top_10: every pin box of the final
 database is the same, and so is the number of supply wire shapes, and
 sign-off's frozen check finds no change to ports, pins, outline or placement
@@ -427,13 +430,16 @@ Known limits
 * The SRAMs are ASAP7 platform abstracts with one typical timing view, which
   timing derates by 10%. Every timing and power figure here is an estimate,
   and the platform has no layout for them.
-* Release 1.2 is signed off from one ``make signoff`` at commit ef75411 on a
-  build folder whose frozen stages had been rebuilt from empty at commit
-  549cce7 and were reused, since their inputs' content is unchanged (run
-  eco_05). No run from a clean checkout of release 1.2 has finished. The
-  hand-off views of that run are listed with their SHA-256 in the project's
-  hand-off manifest. Release 1.1 was signed off from one ``make signoff`` on
-  a clean checkout (runs slice_17 and top_14).
+* Release 1.2 is signed off from one ``make signoff`` on a clean checkout
+  of commit a5a0edc with an empty build folder (run eco_06, the release
+  run). Every database, final netlist and view that it built has the same
+  SHA-256 as in run eco_05 (commit ef75411, the same layout inputs), so the
+  figures here, which name eco_05, are that run's too.
+  The hand-off views of that run are listed with their SHA-256 in the
+  project's hand-off manifest; its GDS and SPEF files differ from eco_05's
+  only in their dates.
+  Release 1.1 was signed off from one ``make signoff`` on a clean checkout
+  (runs slice_17 and top_14).
 * The Liberty views of release 1.1 give ``clk`` clock tree paths that leave a
   slice's own tree out wherever a slice ``clk`` pin is the earliest or latest
   sink: every minimum (rising 205.4, 150.2 and 118.2 ps at SS, TT and FF,

@@ -352,6 +352,15 @@ with parasitics extracted from the layout, hold then after repair.
      - 0
      - 0
      - 33440 (85.2%), 261 cells added, 4,915 nets rerouted
+   * - :doc:`eco_06 <release_1_2>`
+     - ``bac_top_eco``
+     - release 1.2: clean checkout to GDS in one ``make signoff``, both levels and the ECO, whole sign-off and release runs, PASS; eco_05 reproduced byte for byte
+     - +11.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 33440 (85.2%), 261 cells added, 4,915 nets rerouted
    * - :doc:`top_09_interim_netlist`
      - ``bac_top``
      - idle-power workload on top_09's clock tree database, no new layout

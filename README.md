@@ -23,25 +23,30 @@ Runs that decided something are recorded in `runs/`, with the table of runs in
 Release 1.2 is release 1.1's top with one ECO (*Niesen-BAC plan*, section
 Error counter ECO). It makes the three error counters `ECC_CORRECTED`,
 `ECC_UNCORRECTABLE` and `DEQ_ERRORS` writable and saturating, and mends three
-faults of release 1.1. It is built from commit ef75411 (run eco_05,
-`runs/eco_05_repairs_closed.rst`):
+faults of release 1.1. Its release run is eco_06 (`runs/release_1_2.rst`),
+one `make -j4 signoff` from a clean checkout of commit a5a0edc:
 
-- One `make -j4 signoff` at ef75411 gave SIGNOFF PASS on `bac_slice`, the
-  frozen `bac_top` and the ECO'd top `bac_top_eco`, and passed flat timing in
-  both modes, the hand-off views and `make checks`. The ECO added 261 cells,
-  moved or removed none and rerouted 4,915 nets; the targets table below
-  gives its figures.
-- `signoff run --release` then passed on all three (SIGNOFF PASS, with the
-  locked limits and the recorded figures compared), and `make handoff`
-  wrote the views listed in `runs/handoff_manifest.tsv`, where the ECO'd top
-  is handed over as `bac_top`.
-- The run used the working build folder of run eco_04, in which the frozen
-  design had been rebuilt from an empty folder at commit 549cce7
-  (`make eco-frozen`: all ten frozen views equal to release 1.1's). Its
-  stages were reused because their inputs' content is unchanged at ef75411.
-  A `make -j4 signoff` from a clean checkout of ef75411, started beside it,
-  had not finished when this README was written, so release 1.2 has no
-  finished clean-checkout run.
+- In a new clone with an empty build folder, one `make -j4 signoff
+  SIGNOFF_FLAGS=--record` (14:14 to 18:49 UTC, 2026-12-27, exit status 0)
+  built the slice, the frozen top and the ECO'd top to GDS and gave
+  SIGNOFF PASS on `bac_slice`, the frozen `bac_top` and the ECO'd top
+  `bac_top_eco`. It also passed `make eco-frozen` (all ten frozen views equal
+  to release 1.1's), flat timing in both modes, the hand-off views and
+  `make checks`. The ECO added 261 cells, moved or removed none and
+  rerouted 4,915 nets.
+- Every database of both levels, from floorplan to final, the final
+  netlists, the Liberty, LEF and SDC views and the ECO'd top's flat timing
+  reports have the same SHA-256 as those of run eco_05
+  (`runs/eco_05_repairs_closed.rst`, commit ef75411, whose layout inputs
+  a5a0edc keeps), the three sign-off runs and the checks printed the same
+  results, and the run wrote the same figures to `runs/signoff.csv`. The targets table below therefore names
+  eco_05, whose record explains the ECO's repair round.
+- `signoff run --release` then passed on all three from that build (SIGNOFF
+  PASS, with the locked limits and the 23 recorded figures of each
+  compared), and `make handoff` wrote the views listed in
+  `runs/handoff_manifest.tsv` (kept as `runs/release_1_2_manifest.tsv`),
+  where the ECO'd top is handed over as `bac_top`. The GDS and SPEF files
+  differ from eco_05's only in their dates.
 - Run eco_04 (`runs/eco_04_repairs.rst`) stopped at the repair round on hold
   next to the nine moved clock sinks; eco_05 puts a hold cell at each of
   those scan inputs. Runs eco_02 and eco_03 built the error counter ECO
@@ -89,7 +94,6 @@ What changes in release 1.2 (review items in `doc/design_review.rst`):
 
 Open, and listed:
 
-- A `make -j4 signoff` of release 1.2 from a clean checkout, as above.
 - The four slice `clk` pins arrive 15.4 ps apart at SS in release 1.2
   (15.7 ps in 1.1), against the plan's 10 ps (DR-40). The ECO keeps the
   frozen clock tree.
@@ -112,7 +116,8 @@ Hand-off notes: *Niesen-BAC integration* (`doc/integration.rst`), with the
 slice port budgets (`doc/slice_budgets.rst`), flat timing
 (`doc/flat_timing.rst`) and idle power (`doc/idle_power.rst`). Their tables
 were written by `make doc-tables` from run eco_05 (commit ef75411), from the
-ECO'd top's reports.
+ECO'd top's reports; run eco_06 rebuilt the flat timing reports byte for byte
+and printed the same check results.
 
 Sizes: the slice synthesizes to 8,342 cells and the top's own logic to
 24,333 in release 1.1 and 23,997 with the ECO's patched RTL (23,724 in
@@ -121,7 +126,7 @@ estimates of 22,000 and 16,000 (`runs/first_synthesis_sizes.rst`).
 
 ## Targets
 
-Release 1.2's figures: the slice of release 1.1 (run slice_17, unchanged since release 1.0) and the ECO'd top (run eco_05, commit ef75411).
+Release 1.2's figures: the slice of release 1.1 (run slice_17, unchanged since release 1.0) and the ECO'd top (run eco_05, commit ef75411). The release run eco_06 (commit a5a0edc, from a clean checkout) built the same databases, netlists, Liberty, LEF and SDC views and flat timing reports byte for byte, printed the same check results and recorded the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -176,7 +181,7 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; about 4 h 5 min with `-j4` on 15 cores (run eco_03: 3 h 7 min to the frozen top's GDS, 35 minutes of ECO stages, then the ECO's sign-off run of about 27 minutes; 46 minutes in run eco_05, where every layout stage was up to date), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
+| `make -j4 signoff` | both levels from a clean checkout to GDS, then the ECO'd top, the three whole `signoff` runs, `make eco-frozen`, flat timing, the hand-off views and `make checks`; 4 h 35 min with `-j4` on 15 cores from an empty build folder (run eco_06: 3 h 8 min to the frozen top's GDS, 67 minutes of ECO stages, then the ECO's sign-off run of 17 minutes; 46 minutes in run eco_05, where every layout stage was up to date), where the slice's sign-off runs beside the top's layout and the checks beside the top's sign-off. `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv` |
 | `make eco-final-report` | the ECO (error counters and the repairs) on the frozen top's final database: `eco-sources` applies the patches in `eco/` to a copy, `eco-edit`, `eco-repair` and `eco-vt` edit, repair and close it, then the final database, GDS and report |
 | `make eco-frozen` | the rebuilt frozen top and slice against release 1.1's manifest and GDS records, after its bad case |
 | `make eco-handoff` | the ECO'd top's GDS, LEF, Liberty, netlist, SPEF and SDCs; `make handoff` hands them over as `bac_top.*` |
